@@ -1,0 +1,6 @@
+include tools/sim.mk
+-include tools/synth.mk
+-include tools/eqcheck.mk
+-include tools/pnr.mk
+-include tools/bench.mk
+-include tools/clock_sim.mk
