@@ -1,0 +1,210 @@
+=========================
+Hooghly-MCS design review
+=========================
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. Findings DR-1 to DR-14 come from the first review
+and R2-1 to R2-5 from a second review of the plan. Each row gives the failing
+case, its severity, the fix now in Hooghly-MCS specification or Hooghly-MCS
+interface, and the test or run that covers it. The Murphi models run under
+``make model``, and their counterexamples C1 to C12 are listed in Hooghly-MCS
+specification, section Model checking.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - An mclk reset alone clears the read pointer of the request FIFO while
+       fclk keeps its write pointer and goes on accepting. After release the
+       entries already issued are issued again. An fclk reset alone makes the
+       read buffer replay old lines with old tags.
+     - High
+     - Traffic reset. Each fast reset is synchronized into both domains, both
+       sides of every crossing are cleared together and released only after
+       both resets end, and ``mesh_link_up`` is low meanwhile.
+     - Bench runs reset_mclk, reset_fclk and reset_min
+   * - DR-2
+     - With 30 writes holding slots, an mclk reset alone drops the writes but
+       keeps their slots, so two resets stop write data for good. An fclk
+       reset alone frees every slot while mclk still drains 30 lines, and the
+       next write overwrites one of them.
+     - High
+     - The free list, the slot release FIFO and the queues are cleared
+       together by the traffic reset.
+     - Bench runs reset_mclk and reset_fclk (30 writes, reset, 200 writes read
+       back)
+   * - DR-3
+     - An fclk reset drops a write request whose data arrives after the reset.
+       The next write takes that data, and every later write carries the data
+       of the one before.
+     - Medium
+     - While ``mesh_link_up`` is low the mesh zeroes its credits and abandons
+       every transfer in progress, so both ends restart the pairing together.
+     - Bench run reset_fclk, with the reset in each cycle of a write
+   * - DR-4
+     - On a change from shift to functional mode the test gate passes tclk
+       until its falling edge while the functional gate opens on mclk. The
+       root is low for about 20 ps before the next mclk edge, under the
+       flops' minimum pulse width. ``test_mode`` also reaches the gate
+       unsynchronized.
+     - High
+     - ``test_mode`` and ``test_scan_en`` are synchronized on the functional
+       clock, each gate opens only after the other's enable has been seen low,
+       and tclk is held low across every mode change.
+     - Clock controller simulation on RTL and netlist
+   * - DR-5
+     - Nothing writes the predictor SRAMs after reset. The first lookup reads
+       X, the keep-open decision and the precharge on ``dfi_address_p0`` go X,
+       and X + 1 is written back.
+     - High
+     - The four SRAMs are cleared in 256 mclk cycles after every mclk reset and
+       read as no reuse until then.
+     - Four-state check with X-filled SRAMs and a read in the first cycle after
+       reset
+   * - DR-6
+     - A RD on rank 0, an ACT on rank 1 in the next cycle, and a second RD on
+       rank 0 one cycle later whose readiness predates the first. The two RDs
+       are two cycles apart and their bursts overlap. The same lag allows a
+       second ACT inside tRC or a WR two cycles after a RD.
+     - High
+     - The lag is stated (three picks), and every entry that conflicts with a
+       grant inside it is masked by timing relation. The column mask covers
+       the four-cycle data bus occupancy.
+     - Bench runs hazards and random, with the DDR5 protocol checker on the
+       DFI, Murphi pick pipeline model (C9, C12)
+   * - DR-7
+     - A drain ends only at the low watermark. With a low watermark of 1, a
+       read waits for an ACT while the only write waits on that read, and
+       neither moves. A write stream at the mesh rate also holds the queue at
+       the high watermark and keeps a read to a closed row waiting.
+     - High
+     - A drain also ends when no write is ready, after ``DRAIN_WRITES``
+       writes, or when the oldest read passes ``DRAIN_READ_AGE``. A read that a
+       write waits on is promoted during a drain.
+     - Murphi ordering and drain model (C7), bench run drain
+   * - DR-8
+     - A write's data arrives six fclk cycles after its request, and a read to
+       the same line one cycle after the write reaches the read queue before
+       the write enters the FIFO. The read finds no match and returns the old
+       line.
+     - High
+     - Write requests enter the FIFO in arrival order with the slot allocated
+       at arrival, and a write entry is ready only when the crossed count of
+       completed lines has passed it.
+     - Murphi ordering and drain model (C8, C1), bench run hazards (delayed
+       write data, then random delays)
+   * - DR-9
+     - A read records a dependency on a write entry that is granted in the
+       same cycle. The entry is freed and taken by a second write to the same
+       line, which records the read, and the two wait on each other.
+     - Medium
+     - A dependency is cleared by the registered column grant, and a match
+       against an entry granted in the arrival cycle is cleared by the same
+       registered grant.
+     - Murphi pick pipeline model (C10), bench run hazards
+   * - DR-10
+     - W1, R1 and W2 to one line. R1 records W1 and W2 records W1, so W2 may
+       follow W1 in a drain before R1, and R1 returns W2's data.
+     - High
+     - Every request records the youngest older request to its line in either
+       queue, found by a last-arrival flag, so requests to one line issue in
+       arrival order.
+     - Murphi models (C11), bench runs hazards and random
+   * - DR-11
+     - The west 40% of the first floorplan holds 48,000 cells at about 97%
+       density, while ten 64x64 macros with their tap channels need 153.6 um
+       against an east share of 141.6 um.
+     - High
+     - Buffer rows against the north and south edges with 14 um channels,
+       predictor SRAMs at their west ends, control logic in the full-width
+       middle band, and no region above 70%.
+     - Floorplan check, trial synthesis and placement
+   * - DR-12
+     - The pick loop has 641 ps of logic. Compare, mask, age select, command
+       select, grant fanout and age update take about 690 ps in RVT at SS, and
+       writing the bank timers back adds about 240 ps.
+     - High
+     - The grant clears the valid bit at its edge, the timers load from the
+       registered grant a cycle later with the setting less 4, the mask covers
+       the lag, and the loop's logic is LVT.
+     - Trial synthesis and placement at ``QUEUE_DEPTH`` 48, bench run hazards
+       (back-to-back commands to one bank and rank)
+   * - DR-13
+     - The cell target counted synthesized cells and left out hold at the
+       macros. 2,368 macro inputs need 50 ps of hold each, so 85,000
+       synthesized cells place as 94,000 to 101,000, and the opening
+       utilization rises to about 68%.
+     - Medium
+     - The target is about 85,000 placed cells and about 70,000 synthesized,
+       hold is repaired with HB cells, and the outline is sized from the area
+       after the scan swap.
+     - Trial synthesis and placement with tree and hold repair
+   * - DR-14
+     - With macro m holding bits 64m to 64m + 63, bit 0 of a DFI slice
+       gathers bits from macros 0, 2, 5 and 7, up to 92 um apart, and one
+       channel is crossed by 640 nets.
+     - Medium
+     - Pair p holds positions 32p to 32p + 31 of every slice, the even macro
+       slices 0 and 1 and the odd macro slices 2 and 3.
+     - Trial synthesis and placement, with layer usage over the rows read
+       from global routing
+   * - R2-1
+     - Nothing issues refresh and no port lets another block do it. A line
+       written and then left longer than the retention time decays, and a
+       later read returns wrong data.
+     - High
+     - Per-rank refresh in the scheduler with ``T_REFI`` and ``T_RFC``,
+       PREab before REFab, and priority over every command once four
+       refreshes have been postponed.
+     - Bench run refresh
+   * - R2-2
+     - A write's data is late and a read to its line waits on it. The read
+       starts a drain as a dependency, and when it reaches the drain's read
+       age it ends the drain. The write needs a drain to issue, so both hang.
+       A single write below the low watermark, or one whose row is closed,
+       ends the drain the same way.
+     - High
+     - A dependency drain starts only when the write's data is complete and
+       lasts until every such write has been granted. Reads that wait on a
+       write are left out of the read age.
+     - Murphi ordering and drain model (C6), bench run drain
+   * - R2-3
+     - After an fclk reset alone, a read burst issued before the reset
+       arrives after a new read has been issued and is returned with the new
+       read's tag. A granted write can fetch its data from a slot already
+       given to a new write, and after an mclk reset the first precharge can
+       cut a write recovery short.
+     - High
+     - After either reset a guard of 256 mclk cycles issues no command, drops
+       read data and keeps the link down. Granted writes complete after an
+       fclk-only reset, and the programming rules keep every burst inside the
+       guard.
+     - Bench runs reset_fclk and reset_mclk
+   * - R2-4
+     - The reset synchronizer asserts asynchronously into logic with
+       synchronous reset. A reset pin that falls just before the edge at which
+       the DFI registers load a READ can clear CA4 alone, and the DRAM sees a
+       WRITE without data.
+     - High
+     - The synchronizers assert and release through three plain flops on each
+       destination clock, so the reset nets are timed like data, and the
+       minimum reset lengths include the stages.
+     - Sign-off setup and hold on the reset nets, bench runs reset_mclk and
+       reset_min
+   * - R2-5
+     - A stream of row hits to bank 0 keeps reloading tRTP, so the precharge
+       that an older read to another row needs is never ready. The pick always
+       takes a younger hit, and the read's age ends only drains, so it waits
+       as long as the stream lasts.
+     - High
+     - Once an entry has waited more than ``STARVE_AGE`` cycles, the oldest
+       such entry of its queue blocks younger column commands of that queue
+       to its bank until it issues, and its bank's precharge is no longer held
+       for row hits, in read mode and in a drain.
+     - Murphi ordering and drain model (C5, C3, C2), bench run starve
