@@ -4,3 +4,4 @@ include tools/sim.mk
 -include tools/pnr.mk
 -include tools/bench.mk
 -include tools/clock_sim.mk
+-include tools/scan_sim.mk
