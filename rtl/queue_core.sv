@@ -188,6 +188,8 @@ module queue_core
     end
   end
 
+  // column_allowed is taken here, a cycle ahead of the pick, so that prefer_column comes
+  // straight from flops
   always_ff @(posedge clock) begin
     if (queue_reset) begin
       column_ready <= '0;

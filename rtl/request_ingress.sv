@@ -134,8 +134,8 @@ module request_ingress #(
   assign accept_beat = mesh_wdata_valid & link_up & awaiting_any;
   assign line_done = accept_beat & beat_q;
 
-  // the pointers differ: registered, and chosen by the second beat alone, to keep the
-  // pointer compare off the path from mesh_wdata_valid
+  // the pointer compare is registered, and a second beat only picks one of two results
+  // made ahead, which keeps the compare off the path from mesh_wdata_valid
   assign awaiting_write_next = awaiting_write_pointer_q + {6'd0, allocate};
   assign awaiting_kept = awaiting_write_next != awaiting_read_pointer_q;
   assign awaiting_left = awaiting_write_next != awaiting_read_pointer_q + 7'd1;
