@@ -11,7 +11,9 @@ comma := ,
 space := $(subst ,, )
 EQ_LIBERTY_LIST := $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQ_LIBERTY),'$(lib)')))
 
-.PHONY: eqcheck
+.PHONY: eqcheck equivalence
+
+equivalence: eqcheck
 
 # The checker refuses a path through a link and inputs in its working folder, so it runs in the real folder under
 # build with its inputs one folder below. The scan outputs are left out on both sides, because the stitched chains
