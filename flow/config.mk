@@ -1,0 +1,85 @@
+export DESIGN_NAME = hooghly_mcs
+export DESIGN_NICKNAME = hooghly_mcs
+export PLATFORM = asap7
+
+export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
+export SDC_FILE = $(FLOW_SDC)
+
+# flops, queues and scheduler are LVT, the rest RVT; repair may use SLVT
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+
+# setup at the slow corner, hold at both; the macros have a typical view only,
+# which both corners take
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# delay cells for hold repair alone
+export HOLD_ONLY_CELLS = HB*_ASAP7*
+
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
+export SKIP_REPORT_METRICS = 1
+
+# floorplan
+include $(FLOW_PLAN_DIR)/outline.mk
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/setup_dont_use.tcl
+export FLOORPLAN_PLAN = $(FLOW_PLAN_DIR)/plan.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/placement_plan.tcl
+
+# the chip's mesh owns every third M7 track, counted from the die's first track
+export MESH_TRACK_LAYER = M7
+export MESH_TRACK_PERIOD = 3
+export MESH_TRACK_PHASE = 0
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export TAP_DISTANCE = 25
+
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# synchronizer stages and clock-controller flops stay plain flops, off the chains
+export SCAN_EXCLUDE = *_sync*.stage_q* u_mclk_controller.* u_fclk_controller.*
+export POST_PDN_TCL = $(FLOW_DIR)/post_grid.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/setup_dont_use.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/setup_dont_use.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export SCAN_CLOCKS = mclk fclk pclk
+export SCAN_ENABLE_FANOUT = 24
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
+export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
+
+# clock tree
+# The macros' clock pins are taken off the nets before the tree is built and
+# hung on the register tree after, so that no separate macro tree is built.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L -no_inverters -max_skew 45 -max_slew 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
+export MIN_CLK_ROUTING_LAYER = M5
+export GLOBAL_ROUTE_ADJUSTMENT = 0.2
+
+# detailed routing
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill_rows.tcl
+
+# finishing

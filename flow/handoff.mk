@@ -1,0 +1,151 @@
+HANDOFF_DIR ?= $(PROJECT_DIR)/build/handoff
+HANDOFF_WORK ?= $(PROJECT_DIR)/build/checks/handoff
+HANDOFF_THREADS ?= 4
+CHECKS_DIR ?= $(PROJECT_DIR)/build/checks
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift capture
+HANDOFF_RUN = $(OPENROAD_EXE) -no_init -threads $(HANDOFF_THREADS) -exit
+
+PLATFORM_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+PLATFORM_RC_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+MACRO_LIBS := $(PLATFORM_LIB_DIR)/fakeram7_256x32.lib $(PLATFORM_LIB_DIR)/fakeregfile_64x64.lib
+
+# the kit's Liberty of one corner, in the platform's releases, macros last
+corner_libs = $(foreach vt,RVT LVT SLVT,\
+  $(foreach family,AO OA SIMPLE,$(PLATFORM_LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(PLATFORM_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(PLATFORM_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(MACRO_LIBS)
+
+HANDOFF_GDS := $(HANDOFF_DIR)/hooghly_mcs.gds
+HANDOFF_LEF := $(HANDOFF_DIR)/hooghly_mcs.lef
+HANDOFF_NETLIST := $(HANDOFF_DIR)/hooghly_mcs.v
+HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/hooghly_mcs_$(corner).lib)
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/hooghly_mcs_$(corner).spef)
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/hooghly_mcs_$(mode).sdc)
+HANDOFF_MODEL_SDC := $(HANDOFF_WORK)/constraints/func.sdc
+
+.PHONY: handoff clock-tree-check clock-tree-check-placed clock-tree-check-slew slvt-share slvt-share-demo \
+  layout-area layout-area-demo clocksim-netlist clock-controller-cut-demo final-checks final-check-demos
+
+handoff: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_LIBERTY) $(HANDOFF_SPEF) $(HANDOFF_SDC)
+	@ls -l $^
+
+$(HANDOFF_GDS): $(FINAL_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_LEF) $(HANDOFF_NETLIST) &: $(FINAL_ODB) $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/handoff_names.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	HANDOFF_ODB=$< HANDOFF_LEF=$(HANDOFF_LEF) HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
+	  HANDOFF_MESH_LAYER=$(call FLOW_CONFIG_VALUE,MESH_TRACK_LAYER) \
+	  $(HANDOFF_RUN) $(FLOW_DIR)/handoff.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
+	grep '^opened [1-9]' $(HANDOFF_WORK)/abstract.log
+	test -s $(HANDOFF_LEF) && test -s $(HANDOFF_NETLIST)
+
+# The timing models are written from a copy of the constraints without port
+# drivers, which the model would otherwise count into every arc.
+$(HANDOFF_MODEL_SDC): $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	for file in $^; do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+	grep -q set_driving_cell $^
+	! grep -q set_driving_cell $(@D)/*.sdc
+	test -s $@
+
+# one session a corner: extraction, then the model on that corner alone
+$(HANDOFF_DIR)/hooghly_mcs_%.lib $(HANDOFF_DIR)/hooghly_mcs_%.spef: $(FINAL_ODB) $(HANDOFF_MODEL_SDC) \
+  $(FLOW_DIR)/handoff_timing.tcl $(FLOW_DIR)/handoff_names.tcl
+	mkdir -p $(HANDOFF_DIR)
+	HANDOFF_ODB=$< HANDOFF_LIBS='$(call corner_libs,$*)' HANDOFF_RC_RULES=$(PLATFORM_RC_RULES) \
+	  HANDOFF_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_CORNER=$* \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/hooghly_mcs_$*.spef HANDOFF_LIBERTY=$(HANDOFF_DIR)/hooghly_mcs_$*.lib \
+	  $(HANDOFF_RUN) $(FLOW_DIR)/handoff_timing.tcl > $(HANDOFF_WORK)/timing_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/timing_$*.log; exit 1; }
+	test -s $(HANDOFF_DIR)/hooghly_mcs_$*.spef && test -s $(HANDOFF_DIR)/hooghly_mcs_$*.lib
+
+# each mode's constraints as the timer reads them on the final layout
+$(HANDOFF_DIR)/hooghly_mcs_%.sdc: $(FINAL_ODB) $(HANDOFF_DIR)/hooghly_mcs_SS.spef $(wildcard $(PROJECT_DIR)/constraints/*.sdc) \
+  $(FLOW_DIR)/handoff_sdc.tcl $(FLOW_DIR)/handoff_names.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	HANDOFF_ODB=$< HANDOFF_LIBS='$(call corner_libs,SS)' HANDOFF_SPEF=$(HANDOFF_DIR)/hooghly_mcs_SS.spef \
+	  HANDOFF_MODE_SDC=$(PROJECT_DIR)/constraints/$*.sdc \
+	  HANDOFF_WRITTEN_SDC=$@ $(HANDOFF_RUN) $(FLOW_DIR)/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+	test -s $@
+
+# final layout checks that the sign-off command leaves to the project
+CHECK_LEFS := $(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach flavor,R L SL,$(PLATFORM_LEF_DIR)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(PLATFORM_LEF_DIR)/fakeram7_256x32.lef $(PLATFORM_LEF_DIR)/fakeregfile_64x64.lef
+CLOCK_TREE_CHECK = python3 $(PROJECT_DIR)/scripts/clock_tree_check.py --lef $(CHECK_LEFS) \
+  --liberty-dir $(PLATFORM_LIB_DIR) --macro-liberty $(MACRO_LIBS) --jobs 4
+CLOCK_TREE_MODES = $(foreach mode,$(HANDOFF_MODES),$(mode)=$(PROJECT_DIR)/constraints/$(mode).sdc)
+
+clock-tree-check: $(FINAL_DEF) $(HANDOFF_SPEF)
+	$(CLOCK_TREE_CHECK) --def $(FINAL_DEF) --spef '$(HANDOFF_DIR)/hooghly_mcs_{corner}.spef' \
+	  --mode $(CLOCK_TREE_MODES) --out $(CHECKS_DIR)/clock_tree
+
+# the placed design has no tree yet and must fail
+clock-tree-check-placed: $(PLACE_DEF)
+	mkdir -p $(CHECKS_DIR)
+	{ $(CLOCK_TREE_CHECK) --def $(PLACE_DEF) --layer-rc $(FLOW_DIR)/set_rc.tcl --corners SS \
+	  --mode func=$(PROJECT_DIR)/constraints/func.sdc --out $(CHECKS_DIR)/clock_tree_placed || true; } \
+	  | tee $(CHECKS_DIR)/clock_tree_placed.log
+	grep -qx 'CLOCK_TREE FAIL' $(CHECKS_DIR)/clock_tree_placed.log
+
+# a clock-path transition limit of 50 ps, under the final tree's, must fail
+clock-tree-check-slew: $(FINAL_DEF) $(HANDOFF_SPEF)
+	mkdir -p $(CHECKS_DIR)/clock_tree_slew
+	printf 'source %s\nset_max_transition 50 -clock_path [get_clocks {mclk fclk}]\n' \
+	  $(PROJECT_DIR)/constraints/func.sdc > $(CHECKS_DIR)/clock_tree_slew/func.sdc
+	{ $(CLOCK_TREE_CHECK) --def $(FINAL_DEF) --spef '$(HANDOFF_DIR)/hooghly_mcs_{corner}.spef' --corners SS \
+	  --mode func=$(CHECKS_DIR)/clock_tree_slew/func.sdc --out $(CHECKS_DIR)/clock_tree_slew || true; } \
+	  | tee $(CHECKS_DIR)/clock_tree_slew.log
+	grep -q 'pins over the slew limit' $(CHECKS_DIR)/clock_tree_slew.log
+	grep -qx 'CLOCK_TREE FAIL' $(CHECKS_DIR)/clock_tree_slew.log
+
+slvt-share: $(FINAL_DEF)
+	$(FLOORPLAN_PYTHON) $(PROJECT_DIR)/scripts/check_slvt_share.py --def $(FINAL_DEF) --lef $(CHECK_LEFS)
+
+# every RVT cell taken as SLVT must fail
+slvt-share-demo: $(FINAL_DEF)
+	mkdir -p $(CHECKS_DIR)
+	sed '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_R /_ASAP7_75t_SL /' $(FINAL_DEF) > $(CHECKS_DIR)/slvt_demo.def
+	{ $(FLOORPLAN_PYTHON) $(PROJECT_DIR)/scripts/check_slvt_share.py --def $(CHECKS_DIR)/slvt_demo.def \
+	  --lef $(CHECK_LEFS) || true; } | grep -v '^\[' | tee $(CHECKS_DIR)/slvt_demo.log
+	grep -qx 'SLVT_SHARE FAIL' $(CHECKS_DIR)/slvt_demo.log
+
+layout-area: $(FINAL_DEF)
+	$(FLOORPLAN_PYTHON) $(PROJECT_DIR)/scripts/layout_area.py --def $(FINAL_DEF) --lef $(CHECK_LEFS)
+
+# the floorplan's cells are not placed yet and must fail
+layout-area-demo: $(FLOORPLAN_DEF)
+	mkdir -p $(CHECKS_DIR)
+	{ $(FLOORPLAN_PYTHON) $(PROJECT_DIR)/scripts/layout_area.py --def $(FLOORPLAN_DEF) --lef $(CHECK_LEFS) \
+	  || true; } | grep -v '^\[' | tee $(CHECKS_DIR)/layout_area_demo.log
+	grep -qx 'LAYOUT_AREA FAIL' $(CHECKS_DIR)/layout_area_demo.log
+
+# both controllers cut out of the final netlist, through the controller testbench
+clocksim-netlist: $(HANDOFF_NETLIST)
+	for domain in mclk fclk; do \
+	  python3 $(PROJECT_DIR)/scripts/cut_clock_controller.py --netlist $(HANDOFF_NETLIST) --domain $$domain \
+	    --cell-models $(KIT_CELL_MODELS) --out $(CHECKS_DIR)/clock_controller || exit 1; \
+	  $(MAKE) --no-print-directory clocksim CLOCK_SIM_FILES=$(CHECKS_DIR)/clock_controller/$${domain}_clock_controller.f \
+	    CLOCK_SIM_DIR=$(CHECKS_DIR)/clock_controller/$${domain}_sim CLOCK_SIM_OPTIONS=-nospecify || exit 1; \
+	done
+
+# a controller whose capture pin is tied off must not be cut out
+clock-controller-cut-demo: $(HANDOFF_NETLIST)
+	mkdir -p $(CHECKS_DIR)/clock_controller_demo
+	sed "s/(test_capture_mclk)/(1'b0)/" $(HANDOFF_NETLIST) > $(CHECKS_DIR)/clock_controller_demo/tied.v
+	{ python3 $(PROJECT_DIR)/scripts/cut_clock_controller.py --netlist $(CHECKS_DIR)/clock_controller_demo/tied.v \
+	  --domain mclk --cell-models $(KIT_CELL_MODELS) --out $(CHECKS_DIR)/clock_controller_demo || true; } \
+	  | tee $(CHECKS_DIR)/clock_controller_demo.log
+	grep -qx 'CONTROLLER_CUT FAIL' $(CHECKS_DIR)/clock_controller_demo.log
+
+final-checks: clock-tree-check slvt-share layout-area scan-shift clocksim-netlist
+
+# each of these must see its check fail
+final-check-demos: clock-tree-check-placed clock-tree-check-slew slvt-share-demo layout-area-demo \
+  clock-controller-cut-demo scan-shift-broken

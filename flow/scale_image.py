@@ -1,0 +1,4 @@
+import pya
+
+image = pya.QImage(source)
+image.scaledToWidth(int(width), pya.Qt.SmoothTransformation).save(target)
