@@ -14,6 +14,10 @@ proc layout_view { } {
   gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
+  if { [info exists ::env(FLOW_IMAGE_CELLS_ONLY)] } {
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Layers/*" visible false
+  }
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   save_image -resolution 0.04 $::env(FLOW_IMAGE)

@@ -1,0 +1,80 @@
+Runs
+====
+
+Every run that decided something, in order. Figures are at SS with 5% OCV
+and the clock uncertainty; WNS and TNS are setup on mclk and fclk (the worse
+of the two first), hold is the worst hold slack where it was measured.
+Placed figures use ideal clocks. The records below the table give the paths
+or report lines, the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - S1 first synthesis, QUEUE_DEPTH 40
+     - synthesis
+     - -180.8 (estimate)
+     - not read
+     - not measured
+     - none
+     - none
+     - 117,013 cells, 22,291 um2
+   * - S2 depth sweep
+     - synthesis
+     - +1 (estimate)
+     - 0
+     - not measured
+     - none
+     - none
+     - 69,753 cells at depth 24
+   * - P1 placement, depth 40
+     - placement
+     - mclk -33.9, fclk -7.4
+     - -199.8, -14.2
+     - not measured
+     - not run
+     - not run
+     - 98,290 cells, 64%
+   * - P2 placement, depth 24
+     - placement
+     - mclk -51.5, fclk +38.3
+     - -321.8, 0
+     - not measured
+     - not run
+     - not run
+     - 17,611 um2, 64%
+   * - P3 RTL timing, depth 24
+     - placement
+     - mclk +39.4, fclk +48.3
+     - 0
+     - not measured
+     - not run
+     - not run
+     - 71,178 synthesized cells
+   * - R1 first route and whole sign-off
+     - GDS, SIGNOFF FAIL
+     - +38.7 (sign-off)
+     - 0
+     - -65.1 (shift)
+     - 19 edges over the derated capacity, none over the real one
+     - router 0, deck 254 in 2 rules
+     - 78,904 placed cells, 65%
+   * - R3 route after the fixes of R1
+     - GDS, seven checks
+     - +38.2 (sign-off)
+     - 0
+     - +9.1
+     - 4 edges over the derated capacity, none over the real one
+     - router 0, deck 0 beyond the stock rules
+     - 81,256 placed cells, 65%
+
+Records: `first synthesis and queue depth <01-synthesis-and-depth.rst>`_,
+`placed timing <02-placed-timing.rst>`_, `first route and sign-off
+<03-first-route-and-signoff.rst>`_.
