@@ -20,8 +20,10 @@ source [file join $constraints crossings.sdc]
 # scan ports
 set source [get_ports test_scan_en]
 # Scan enable is left free in this mode so that the scan paths are timed on the functional clocks. It is static in
-# functional operation and enters the controllers through synchronizers.
-set_max_delay 714 -ignore_clock_latency -from $source
+# functional operation and enters the controllers through synchronizers. The test protocol changes it only while tclk
+# is held low, and holds tclk low and any capture request off for 16 functional cycles after the change, so its
+# network has 16 fclk cycles to settle.
+set_max_delay 11424 -ignore_clock_latency -from $source
 set_false_path -hold -from $source
 
 # Scan flops are swapped in after the floorplan, and until then the scan ports reach nothing.
