@@ -997,16 +997,23 @@ scheduler 2,500 and the arrival stage 2,200. About a fifth of the queue cells
 are multiplexers in front of the entry registers, because the library has no
 flop with a load enable.
 
-``QUEUE_DEPTH`` is set from the first synthesis of the whole design, between 16
-and 48, to come nearest to 85,000 placed cells, and is confirmed at the first
-placement with tree and hold repair. By the figures above it will be set well
-below 40. The synthesis of the whole design has not been run yet.
+``QUEUE_DEPTH`` is set from the synthesis of the whole design, between 16 and
+48, to come nearest to 85,000 placed cells. The whole design gave 90,195
+synthesized cells at 40 and 69,753 at 24 (Hooghly-MCS runs, record First
+synthesis and the queue depth), so ``QUEUE_DEPTH`` is 24. The first routed
+layouts at 24 held 78,904 and 81,256 placed cells, which confirms it. Peak
+throughput does not depend on the depth, which sets only the reordering
+window.
 
 The outline is sized so that the cells after the scan swap and the macros fill
 62% of the core. With about one scan flop (0.36 um2) to three logic cells
 (0.09 um2 on average), 70,000 cells take about 11,200 um2. The macros take
 20 x 8.36 x 28 + 4 x 8.36 x 42 = 6,086 um2. At 62% this gives 27,900 um2, or
-about 236 x 118 um at 2:1. Trial synthesis replaces this estimate.
+about 236 x 118 um at 2:1. The floorplan script computes the outline from the
+synthesized netlist: at ``QUEUE_DEPTH`` = 24 the core is about 235 x 118 um
+(234.252 x 117.450 um for 69,753 cells, 235.224 x 117.990 um for 71,178) at
+62.0%, inside a die 2.16 um larger on each side. The outline is frozen with
+the RTL.
 
 Across the 236 um width a buffer row with its predictor pair takes
 153.6 + 30.72 = 184.3 um, which leaves about 51.7 um for the strip west of
