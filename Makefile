@@ -7,7 +7,8 @@ CONFIG := signoff/hooghly_mcs.toml
 PENDING := signoff/pending
 QUEUE_DEPTH ?= 24
 SIGNOFF_CORES ?= 8
-export QUEUE_DEPTH
+FLOW_HOME ?= /opt/orfs/flow
+export QUEUE_DEPTH FLOW_HOME
 
 include tools/tools.mk
 include flow/flow.mk

@@ -838,6 +838,8 @@ The block is specified only for settings that keep these rules:
 * ``T_WRDATA_EN`` + 4 + ``T_WR`` is at most 250, so the guard covers every
   write burst with its recovery,
 * ``T_REFI`` is not 0,
+* ``T_RTW`` + ``T_WRDATA_EN`` is at least ``T_RDDATA_EN`` + 4, so that a
+  write burst never meets the read burst before it on the data bus,
 * ``WRITE_LOW`` is less than ``WRITE_HIGH``, and ``WRITE_HIGH`` is at most
   ``QUEUE_DEPTH``,
 * ``T_RAS`` is at least ``T_RCD``, so that a starved entry's column command
