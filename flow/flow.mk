@@ -158,7 +158,7 @@ $(PLACE_IMAGE): $(PLACE_DEF) $(FLOW_DIR)/layout_image.tcl
 	  $(LAYOUT_VIEWER) $(FLOW_DIR)/layout_image.tcl > $(FLOW_BUILD)/place/layout_image.log 2>&1
 	test -s $@
 
-floorplan-check:
+floorplan-check: $(PLACE_DEF) $(FLOORPLAN_DEF)
 	$(FLOORPLAN_PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --def $(PLACE_DEF) \
 	  --floorplan-def $(FLOORPLAN_DEF) --settings $(FLOW_BUILD)/floorplan/settings.sh --chains $(PLACE_CHAINS)
 
