@@ -24,10 +24,13 @@ proc m5_offset { origin } {
   return [expr { $centre - $origin }]
 }
 
+# The macro channels draw about 3.5 W/mm2, over twice the middle band, and
+# with straps every 28 periods some 14 um channels had only two of each net.
+# Every 21 periods gives each channel at least three.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch [expr { 28 * $period }] \
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch [expr { 21 * $period }] \
   -offset [m5_offset [expr { double([[$block getCoreArea] xMin]) / $dbu }]]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
@@ -60,4 +63,5 @@ foreach inst [$block getInsts] {
     -offset [m5_offset [expr { double([[$inst getBBox] xMin]) / $dbu }]]
   add_pdn_connect -grid $grid -layers {M4 M5}
   add_pdn_connect -grid $grid -layers {M5 M6}
+  add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch 0.078 -ongrid M7 -min_width_layers M7 -max_rows 6
 }
