@@ -104,9 +104,11 @@ module dfi_read_data (
   end
 
   // free lines, counting reservations and lines released in fclk
+  // the RD on the outputs is counted before the pointer takes it, so that the flag seen by
+  // the next possible read pick, four cycles after this one, already holds it
   logic [6:0] lines_used;
 
-  assign lines_used = reserve_pointer_q - lines_released;
+  assign lines_used = reserve_pointer_q + {6'd0, read_issue} - lines_released;
 
   always_ff @(posedge clock) begin
     if (traffic_reset) begin
