@@ -108,6 +108,8 @@ module command_path
   logic                            read_hits_previous;
   logic                            read_protected_valid;
   logic [5:0]                      read_protected_bank;
+  logic [15:0]                     read_protected_time;
+  logic                            read_picked_promoted;
 
   logic                            write_offer;
   logic                            write_offer_column;
@@ -124,6 +126,11 @@ module command_path
   logic                            write_hits_previous;
   logic                            write_protected_valid;
   logic [5:0]                      write_protected_bank;
+  logic [15:0]                     write_protected_time;
+  logic                            starve_valid;
+  logic                            starve_read;
+  logic                            starve_write;
+  logic [5:0]                      starve_bank;
 
   // bank state
   logic [63:0]                     bank_open;
@@ -238,6 +245,9 @@ module command_path
     .speculative_enable      (settings.speculative_enable),
     .read_buffer_ready       (read_buffer_ready),
     .starve_stamp            (starve_stamp),
+    .starve_valid            (starve_valid),
+    .starve_owner            (starve_read),
+    .starve_bank             (starve_bank),
     .drain_stamp             (drain_stamp),
     .prediction_valid        (prediction_valid),
     .prediction_bank         (prediction_bank),
@@ -252,12 +262,14 @@ module command_path
     .picked_row              (read_picked_row),
     .picked_column           (read_picked_column),
     .picked_tag              (read_picked_tag),
+    .picked_promoted         (read_picked_promoted),
     .read_aged               (read_aged),
     .read_pending            (read_pending),
     .read_present            (read_present),
     .hits_previous           (read_hits_previous),
     .protected_valid         (read_protected_valid),
-    .protected_bank          (read_protected_bank)
+    .protected_bank          (read_protected_bank),
+    .protected_time          (read_protected_time)
   );
 
   write_queue #(
@@ -294,6 +306,9 @@ module command_path
     .row_vector              (write_row_ready),
     .drain                   (drain),
     .starve_stamp            (starve_stamp),
+    .starve_valid            (starve_valid),
+    .starve_owner            (starve_write),
+    .starve_bank             (starve_bank),
     .select                  (write_select),
     .offer                   (write_offer),
     .offer_column            (write_offer_column),
@@ -308,7 +323,8 @@ module command_path
     .write_eligible          (write_eligible),
     .hits_previous           (write_hits_previous),
     .protected_valid         (write_protected_valid),
-    .protected_bank          (write_protected_bank)
+    .protected_bank          (write_protected_bank),
+    .protected_time          (write_protected_time)
   );
 
   bank_state u_bank_state (
@@ -377,6 +393,7 @@ module command_path
     .write_select          (write_select),
     .read_picked_row       (read_picked_row),
     .read_picked_column    (read_picked_column),
+    .read_picked_promoted  (read_picked_promoted),
     .write_picked_row      (write_picked_row),
     .write_picked_column   (write_picked_column),
     .command_valid         (command_valid),
@@ -412,8 +429,14 @@ module command_path
     .write_hits_previous   (write_hits_previous),
     .read_protected_valid  (read_protected_valid),
     .read_protected_bank   (read_protected_bank),
+    .read_protected_time   (read_protected_time),
     .write_protected_valid (write_protected_valid),
     .write_protected_bank  (write_protected_bank),
+    .write_protected_time  (write_protected_time),
+    .starve_valid          (starve_valid),
+    .starve_read           (starve_read),
+    .starve_write          (starve_write),
+    .starve_bank           (starve_bank),
     .arrival_valid         (arrival_valid),
     .arrival_write         (arrival_write),
     .arrival_bank          (arrival_bank),

@@ -46,6 +46,10 @@ module queue_core
   input  logic [DEPTH-1:0]            column_eligible,
   input  logic [DEPTH-1:0]            row_eligible,
   input  logic [15:0]                 starve_stamp,
+  input  logic [DEPTH-1:0]            protect_mask,
+  input  logic                        starve_valid,
+  input  logic                        starve_owner,
+  input  logic [5:0]                  starve_bank,
 
   // pick
   input  logic                        select,
@@ -60,6 +64,7 @@ module queue_core
   output logic [ROW_BITS-1:0]         picked_row,
   output logic [COLUMN_BITS-1:0]      picked_column,
   output logic [PAYLOAD_BITS-1:0]     picked_payload,
+  output logic                        picked_waited_on,
 
   // entry state
   output logic [DEPTH-1:0]            entry_valid,
@@ -71,7 +76,9 @@ module queue_core
   output logic [DEPTH-1:0]            entry_waited_on,
   output logic                        hits_previous,
   output logic                        protected_valid,
-  output logic [5:0]                  protected_bank
+  output logic [5:0]                  protected_bank,
+  output logic [15:0]                 protected_time,
+  output logic [DEPTH-1:0]            protected_eligible
 );
 
   logic [DEPTH-1:0]         valid;
@@ -125,6 +132,9 @@ module queue_core
   logic [DEPTH-1:0]         oldest;
   logic [DEPTH-1:0]         starved_oldest;
   logic [5:0]               starved_bank;
+  logic [15:0]              starved_time;
+  logic [DEPTH-1:0]         protected_delayed;
+  logic [DEPTH-1:0]         owned_entry;
 
   // per-entry compares
   for (genvar i = 0; i < DEPTH; i++) begin : g_compare
@@ -137,7 +147,6 @@ module queue_core
     assign dependency_cleared[i] = granted_valid & (dependency[i] == granted_entry);
     assign dependent_on_read[i] = dependency_valid[i] & ~dependency[i][DEPENDENCY_BITS-1];
     assign dependent_on_write[i] = dependency_valid[i] & dependency[i][DEPENDENCY_BITS-1];
-    assign starve_block[i] = protected_valid & (entry_bank[i] == protected_bank) & ~protected_entry[i];
   end
 
   assign match_last = line_match & last;
@@ -182,9 +191,10 @@ module queue_core
                            & ~starve_block[i];
       activate_ready_next[i] = valid[i] & ~bank_open[i] & bank_row_ready[i] & ~dependency_valid[i]
                              & row_eligible[i] & ~live_bank[i] & ~recent_bank[i]
-                             & ~live_activate[i] & ~recent_activate[i];
+                             & ~live_activate[i] & ~recent_activate[i] & ~starve_block[i];
       precharge_ready_next[i] = valid[i] & bank_open[i] & ~row_hit[i] & bank_row_ready[i]
-                              & ~dependency_valid[i] & row_eligible[i] & ~live_bank[i] & ~recent_bank[i];
+                              & ~dependency_valid[i] & row_eligible[i] & ~live_bank[i] & ~recent_bank[i]
+                              & ~starve_block[i];
     end
   end
 
@@ -250,6 +260,7 @@ module queue_core
   end
 
   assign column_granted = picked_was_column;
+  assign picked_waited_on = |(picked & waited);
 
   always_comb begin
     column_granted_entry = '0;
@@ -321,11 +332,16 @@ module queue_core
     end
   end
 
-  // starvation: the oldest starved entry holds its bank against younger column commands
+  // starvation
+  // each queue offers its oldest starved entry once the entry's dependency is clear, and the
+  // scheduler keeps the one that arrived first; that entry then holds every command of every
+  // other entry of both queues to its bank, and may issue in either mode
   always_comb begin
     starved_bank = '0;
+    starved_time = '0;
     for (int i = 0; i < DEPTH; i++) begin
       starved_bank = starved_bank | (entry_bank[i] & {6{starved_oldest[i]}});
+      starved_time = starved_time | (arrived[i] & {16{starved_oldest[i]}});
     end
   end
 
@@ -334,12 +350,40 @@ module queue_core
       protected_entry <= '0;
       protected_valid <= 1'b0;
       protected_bank <= '0;
+      protected_time <= '0;
     end else begin
       protected_entry <= starved_oldest;
-      protected_valid <= |starved_oldest;
+      protected_valid <= |(starved_oldest & ~dependency_valid & protect_mask);
       protected_bank <= starved_bank;
+      protected_time <= starved_time;
     end
   end
+
+  // the entry vector is delayed to line up with the scheduler's choice, and a slot written
+  // meanwhile drops out, so that a new entry never inherits the exemption
+  always_ff @(posedge clock) begin
+    if (queue_reset) begin
+      protected_delayed <= '0;
+      owned_entry <= '0;
+    end else begin
+      protected_delayed <= protected_entry & ~write_entry;
+      owned_entry <= protected_delayed & ~write_entry;
+    end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_starve
+    always_ff @(posedge clock) begin
+      if (queue_reset) begin
+        starve_block[i] <= 1'b0;
+      end else if (write_entry[i]) begin
+        starve_block[i] <= starve_valid & (arrival_bank == starve_bank);
+      end else begin
+        starve_block[i] <= starve_valid & (entry_bank[i] == starve_bank) & ~(starve_owner & owned_entry[i]);
+      end
+    end
+  end
+
+  assign protected_eligible = owned_entry & {DEPTH{starve_owner}};
 
   assign hits_previous = |(valid & row_hit & recent_bank);
 

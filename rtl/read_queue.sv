@@ -45,6 +45,9 @@ module read_queue
   input  logic                    speculative_enable,
   input  logic                    read_buffer_ready,
   input  logic [15:0]             starve_stamp,
+  input  logic                    starve_valid,
+  input  logic                    starve_owner,
+  input  logic [5:0]              starve_bank,
   input  logic [15:0]             drain_stamp,
   input  logic                    prediction_valid,
   input  logic [5:0]              prediction_bank,
@@ -61,6 +64,7 @@ module read_queue
   output logic [ROW_BITS-1:0]     picked_row,
   output logic [COLUMN_BITS-1:0]  picked_column,
   output logic [TAG_BITS-1:0]     picked_tag,
+  output logic                    picked_promoted,
 
   // status
   output logic                    read_aged,
@@ -68,7 +72,8 @@ module read_queue
   output logic                    read_present,
   output logic                    hits_previous,
   output logic                    protected_valid,
-  output logic [5:0]              protected_bank
+  output logic [5:0]              protected_bank,
+  output logic [15:0]             protected_time
 );
 
   logic [DEPTH-1:0]    write_entry;
@@ -86,6 +91,7 @@ module read_queue
   logic [DEPTH-1:0]    promoted;
   logic [DEPTH-1:0]    column_eligible;
   logic [DEPTH-1:0]    row_eligible;
+  logic [DEPTH-1:0]    protected_eligible;
 
   queue_core #(
     .DEPTH        (DEPTH),
@@ -123,6 +129,10 @@ module read_queue
     .column_eligible         (column_eligible),
     .row_eligible            (row_eligible),
     .starve_stamp            (starve_stamp),
+    .protect_mask            ({DEPTH{1'b1}}),
+    .starve_valid            (starve_valid),
+    .starve_owner            (starve_owner),
+    .starve_bank             (starve_bank),
     .select                  (select),
     .offer                   (offer),
     .offer_column            (offer_column),
@@ -133,6 +143,7 @@ module read_queue
     .picked_row              (picked_row),
     .picked_column           (picked_column),
     .picked_payload          (picked_tag),
+    .picked_waited_on        (picked_promoted),
     .entry_valid             (entry_valid),
     .entry_bank              (entry_bank),
     .entry_payload           (entry_tag),
@@ -142,7 +153,9 @@ module read_queue
     .entry_waited_on         (promoted),
     .hits_previous           (hits_previous),
     .protected_valid         (protected_valid),
-    .protected_bank          (protected_bank)
+    .protected_bank          (protected_bank),
+    .protected_time          (protected_time),
+    .protected_eligible      (protected_eligible)
   );
 
   // predictor marks and age flags per entry
@@ -172,9 +185,10 @@ module read_queue
     end
   end
 
-  // a drain admits only reads that a write waits on (promoted), or speculative row hits
-  assign column_eligible = {DEPTH{~drain}} | promoted | (predicted & {DEPTH{speculative_enable}});
-  assign row_eligible = {DEPTH{~drain}} | promoted;
+  // a drain admits only reads that a write waits on (promoted), speculative row hits and
+  // the starved entry
+  assign column_eligible = {DEPTH{~drain}} | promoted | (predicted & {DEPTH{speculative_enable}}) | protected_eligible;
+  assign row_eligible = {DEPTH{~drain}} | promoted | protected_eligible;
 
   always_ff @(posedge clock) begin
     if (queue_reset) begin

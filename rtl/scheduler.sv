@@ -30,6 +30,7 @@ module scheduler
   // entries picked in the last cycle
   input  logic [ROW_BITS-1:0]     read_picked_row,
   input  logic [COLUMN_BITS-1:0]  read_picked_column,
+  input  logic                    read_picked_promoted,
   input  logic [ROW_BITS-1:0]     write_picked_row,
   input  logic [COLUMN_BITS-1:0]  write_picked_column,
 
@@ -71,8 +72,14 @@ module scheduler
   input  logic                    write_hits_previous,
   input  logic                    read_protected_valid,
   input  logic [5:0]              read_protected_bank,
+  input  logic [15:0]             read_protected_time,
   input  logic                    write_protected_valid,
   input  logic [5:0]              write_protected_bank,
+  input  logic [15:0]             write_protected_time,
+  output logic                    starve_valid,
+  output logic                    starve_read,
+  output logic                    starve_write,
+  output logic [5:0]              starve_bank,
   input  logic                    arrival_valid,
   input  logic                    arrival_write,
   input  logic [5:0]              arrival_bank,
@@ -191,6 +198,8 @@ module scheduler
   logic       drain_start;
   logic       drain_end;
   logic       drain_limit;
+  logic       drain_restart;
+  logic       restart_idle;
 
   // writes are also drained while the read queue is empty, so that a short write burst does
   // not wait in the queue for the high watermark; such a drain ends when a read arrives
@@ -202,6 +211,14 @@ module scheduler
                    & (drain_idle ? (read_present | ~write_eligible)
                                  : ((write_count <= settings.write_low) | ~write_eligible | drain_limit | read_aged));
 
+  // a drain that ends while the next one would start at once carries on, to avoid a cycle
+  // with no write eligible; the hold after the write limit still gives waiting reads a turn
+  assign drain_restart = write_eligible
+                       & (~read_present
+                        | ((write_count >= settings.write_high) & ~read_aged
+                         & (~drain_limit | drain_idle | ~read_pending)));
+  assign restart_idle = ~read_present & (write_count < settings.write_high);
+
   always_ff @(posedge clock) begin
     if (queue_reset) begin
       drain <= 1'b0;
@@ -209,13 +226,18 @@ module scheduler
       drain_idle <= 1'b0;
       drain_count <= '0;
     end else if (drain) begin
-      if (drain_end) begin
+      if (drain_end & drain_restart) begin
+        drain_hold <= 1'b0;
+        drain_idle <= restart_idle;
+      end else if (drain_end) begin
         drain <= 1'b0;
         drain_hold <= drain_limit & ~drain_idle;
       end else if (drain_idle & (dependency_pending | drain_watermark)) begin
         drain_idle <= 1'b0;
       end
-      if (command_valid & command_write & (drain_count != 8'hff)) begin
+      if (drain_end & drain_restart) begin
+        drain_count <= '0;
+      end else if (command_valid & command_write & (drain_count != 8'hff)) begin
         drain_count <= drain_count + 8'd1;
       end
     end else begin
@@ -302,6 +324,91 @@ module scheduler
     end
   end
 
+  // starved entry of both queues: the one that arrived first
+  // the arrival order is registered apart from the select, because the select fans out to
+  // every entry of both queues; the sign of the difference orders two arrival times less
+  // than half the time base apart
+  logic        read_older_q;
+  logic        read_starved_q;
+  logic        write_starved_q;
+  logic [5:0]  read_starved_bank_q;
+  logic [5:0]  write_starved_bank_q;
+  logic        read_first;
+
+  always_ff @(posedge clock) begin
+    if (queue_reset) begin
+      read_older_q <= 1'b0;
+      read_starved_q <= 1'b0;
+      write_starved_q <= 1'b0;
+      read_starved_bank_q <= '0;
+      write_starved_bank_q <= '0;
+      starve_valid <= 1'b0;
+      starve_read <= 1'b0;
+      starve_write <= 1'b0;
+      starve_bank <= '0;
+    end else begin
+      read_older_q <= 16'(write_protected_time - read_protected_time) < 16'h8000;
+      read_starved_q <= read_protected_valid;
+      write_starved_q <= write_protected_valid;
+      read_starved_bank_q <= read_protected_bank;
+      write_starved_bank_q <= write_protected_bank;
+      starve_valid <= read_starved_q | write_starved_q;
+      starve_read <= read_first;
+      starve_write <= write_starved_q & ~read_first;
+      starve_bank <= read_first ? read_starved_bank_q : write_starved_bank_q;
+    end
+  end
+
+  assign read_first = read_starved_q & (~write_starved_q | read_older_q);
+
+  // fresh rows
+  // a row is held for the entry whose activate opened it until a column command uses it, or
+  // a precharge for another row could close it first when T_RCD is longer than T_RAS and
+  // the two would take turns for ever; the hold lapses outside the opener's own mode and at
+  // the starved bank, where only the starved entry issues
+  logic        from_read;
+  logic [63:0] row_fresh;
+  logic [63:0] fresh_write;
+  logic [63:0] fresh_promoted;
+  logic [63:0] fresh_hold;
+  logic [63:0] starved_here;
+
+  for (genvar b = 0; b < 64; b++) begin : g_fresh
+    logic opened;
+    logic ended;
+
+    assign opened = command_valid & command_activate & (command_bank == 6'(b));
+    assign ended = command_valid & (((command_bank == 6'(b)) & (command_read | command_write | command_precharge))
+                                  | (command_rank_wide & (command_bank[5] == b[5])));
+
+    always_ff @(posedge clock) begin
+      if (queue_reset) begin
+        row_fresh[b] <= 1'b0;
+        fresh_write[b] <= 1'b0;
+        fresh_promoted[b] <= 1'b0;
+      end else if (opened) begin
+        row_fresh[b] <= 1'b1;
+        fresh_write[b] <= ~from_read;
+        fresh_promoted[b] <= from_read & read_picked_promoted;
+      end else if (ended) begin
+        row_fresh[b] <= 1'b0;
+      end
+    end
+
+    // registered a cycle after the activate for timing; T_RAS keeps the precharge timer
+    // busy for longer than that
+    always_ff @(posedge clock) begin
+      if (queue_reset) begin
+        starved_here[b] <= 1'b0;
+        fresh_hold[b] <= 1'b0;
+      end else begin
+        starved_here[b] <= starve_valid & (starve_bank == 6'(b));
+        fresh_hold[b] <= row_fresh[b] & ~ended & ~(starve_valid & (starve_bank == 6'(b)))
+                       & (fresh_write[b] ? drain : (~drain | fresh_promoted[b]));
+      end
+    end
+  end
+
   // rows that queued entries still hit, per queue
   logic [63:0] read_row_wanted;
   logic [63:0] write_row_wanted;
@@ -339,10 +446,8 @@ module scheduler
 
     // a conflicting precharge waits for the hits of its own queue, except at a starved bank
     // and for reads promoted during a drain
-    assign read_precharge_gate[b] = read_row_wanted[b] & ~drain
-                                  & ~(read_protected_valid & (read_protected_bank == 6'(b)));
-    assign write_precharge_gate[b] = write_row_wanted[b]
-                                   & ~(write_protected_valid & (write_protected_bank == 6'(b)));
+    assign read_precharge_gate[b] = (read_row_wanted[b] & ~drain & ~starved_here[b]) | fresh_hold[b];
+    assign write_precharge_gate[b] = (write_row_wanted[b] & ~starved_here[b]) | fresh_hold[b];
   end
 
   // page policy: close after a column command unless a queued entry or the predictor keeps it
@@ -358,7 +463,7 @@ module scheduler
     logic cancelled;
 
     assign decided = prediction_valid & (prediction_bank == 6'(b)) & ~prediction_keep
-                   & ~read_row_wanted[b] & ~write_row_wanted[b] & bank_open[b];
+                   & ~read_row_wanted[b] & ~write_row_wanted[b] & bank_open[b] & ~row_fresh[b];
     assign cancelled = (command_valid & (command_activate | command_precharge) & (command_bank == 6'(b)))
                      | (command_valid & command_rank_wide & (command_bank[5] == b[5]))
                      | (arrival_valid & arrival_row_hit & (arrival_bank == 6'(b)));
@@ -417,7 +522,6 @@ module scheduler
   logic take_write_row;
   logic take_close;
   logic take_any;
-  logic from_read;
 
   assign refresh_live = refresh_valid & ~(command_valid & (command_bank[5] == refresh_rank));
   assign close_live = close_valid & ~(command_valid & ((command_bank == close_bank)

@@ -47,6 +47,9 @@ module write_queue
   input  logic [63:0]                     row_vector,
   input  logic                            drain,
   input  logic [15:0]                     starve_stamp,
+  input  logic                            starve_valid,
+  input  logic                            starve_owner,
+  input  logic [5:0]                      starve_bank,
 
   // pick
   input  logic                            select,
@@ -65,7 +68,8 @@ module write_queue
   output logic                            write_eligible,
   output logic                            hits_previous,
   output logic                            protected_valid,
-  output logic [5:0]                      protected_bank
+  output logic [5:0]                      protected_bank,
+  output logic [15:0]                     protected_time
 );
 
   localparam int PAYLOAD_BITS = WRITE_SEQUENCE_BITS + SLOT_BITS;
@@ -81,6 +85,7 @@ module write_queue
   logic [PAYLOAD_BITS-1:0]            picked_payload;
   logic [WRITE_SEQUENCE_BITS-1:0]     complete;
   logic [DEPTH-1:0]                   waiting_reads;
+  logic [DEPTH-1:0]                   protected_eligible;
 
 
   // write entries have no age rule of their own, so bank and arrival time stay unread here
@@ -88,6 +93,7 @@ module write_queue
   logic [5:0]                         entry_bank [DEPTH];
   logic [15:0]                        entry_time [DEPTH];
   logic [WRITE_SEQUENCE_BITS-1:0]     picked_sequence;
+  logic                               picked_waited_on;
   /* verilator lint_on UNUSEDSIGNAL */
 
   queue_core #(
@@ -126,6 +132,10 @@ module write_queue
     .column_eligible         (eligible),
     .row_eligible            (eligible),
     .starve_stamp            (starve_stamp),
+    .protect_mask            (data_ready),
+    .starve_valid            (starve_valid),
+    .starve_owner            (starve_owner),
+    .starve_bank             (starve_bank),
     .select                  (select),
     .offer                   (offer),
     .offer_column            (offer_column),
@@ -136,6 +146,7 @@ module write_queue
     .picked_row              (picked_row),
     .picked_column           (picked_column),
     .picked_payload          (picked_payload),
+    .picked_waited_on        (picked_waited_on),
     .entry_valid             (entry_valid),
     .entry_bank              (entry_bank),
     .entry_payload           (entry_payload),
@@ -145,7 +156,9 @@ module write_queue
     .entry_waited_on         (waiting_reads),
     .hits_previous           (hits_previous),
     .protected_valid         (protected_valid),
-    .protected_bank          (protected_bank)
+    .protected_bank          (protected_bank),
+    .protected_time          (protected_time),
+    .protected_eligible      (protected_eligible)
   );
 
   assign picked_sequence = picked_payload[PAYLOAD_BITS-1:SLOT_BITS];
@@ -175,7 +188,8 @@ module write_queue
     end
   end
 
-  assign eligible = {DEPTH{drain}} & data_ready;
+  // outside a drain only the starved entry may issue
+  assign eligible = ({DEPTH{drain}} | protected_eligible) & data_ready;
 
   always_ff @(posedge clock) begin
     if (queue_reset) begin
