@@ -57,12 +57,13 @@ export POST_PDN_TCL = $(FLOW_DIR)/post_grid.tcl
 export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/setup_dont_use.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/setup_dont_use.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 export SCAN_CHAINS = 16
 export SCAN_CLOCKS = mclk fclk pclk
 export SCAN_ENABLE_FANOUT = 24
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
+export PORT_BUFFER = BUFx4_ASAP7_75t_SL
 
 # clock tree
 # The macros' clock pins are taken off the nets before the tree is built and
