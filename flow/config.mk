@@ -77,6 +77,7 @@ export HOLD_SLACK_MARGIN = 10
 
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export MIN_CLK_ROUTING_LAYER = M5
 export GLOBAL_ROUTE_ADJUSTMENT = 0.2
 

@@ -65,7 +65,7 @@ FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_CONSTRAINTS) \
     tapcell.tcl pdn.tcl post_grid.tcl scan_common.tcl scan_swap.tcl set_rc.tcl write_def.tcl)
 PLACE_INPUTS := $(addprefix $(FLOW_DIR)/,setup_dont_use.tcl scan_common.tcl scan_stitch.tcl post_place.tcl port_buffers.tcl)
 CTS_INPUTS := $(FLOW_CONSTRAINTS) $(addprefix $(FLOW_DIR)/,setup_dont_use.tcl set_rc.tcl cts_prepare.tcl post_cts.tcl timing_modes.tcl)
-GRT_INPUTS := $(FLOW_CONSTRAINTS) $(addprefix $(FLOW_DIR)/,setup_dont_use.tcl set_rc.tcl global_route_setup.tcl timing_modes.tcl)
+GRT_INPUTS := $(FLOW_CONSTRAINTS) $(addprefix $(FLOW_DIR)/,setup_dont_use.tcl set_rc.tcl global_route_setup.tcl post_global_route.tcl timing_modes.tcl)
 ROUTE_INPUTS := $(addprefix $(FLOW_DIR)/,fill_rows.tcl)
 FINISH_INPUTS := $(addprefix $(FLOW_DIR)/,set_rc.tcl write_def.tcl)
 
@@ -88,7 +88,7 @@ config_section = awk '/^\# $(1)/ {found = 1} /^\# $(or $(2),end of settings)/ {f
 define content_stamp
 $(FLOW_STAMPS)/$(1).hash: flow-content-check
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2) && $(3) | sha256sum && echo '$(4)'; } > $$@.new
+	@{ sha256sum $(2) | sed 's| $(PROJECT_DIR)/| |' && $(3) | sha256sum && echo '$(4)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
 endef
 
