@@ -8,13 +8,15 @@ SYNTH_NETLIST := $(SYNTH_DIR)/hooghly_mcs.v
 
 synth: $(SYNTH_NETLIST)
 
-# A change of QUEUE_DEPTH alone must rebuild the netlist.
-$(SYNTH_DIR)/queue_depth: synth-depth
+# The netlist is rebuilt when the content of its sources, constraints or
+# script changes, or QUEUE_DEPTH, and not for a newer date alone.
+$(SYNTH_DIR)/inputs.hash: synth-depth
 	@mkdir -p $(@D)
-	@echo $(QUEUE_DEPTH) | cmp -s - $@ || echo $(QUEUE_DEPTH) > $@
+	@{ sha256sum $(SYNTH_SOURCES) $(wildcard constraints/*.sdc) tools/synth.tcl && echo $(QUEUE_DEPTH) $(SYNTH_THREADS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis: inputs changed"; fi
 
 # The run record makes a failed SDC command an error, not a warning.
-$(SYNTH_NETLIST): $(SYNTH_SOURCES) $(wildcard constraints/*.sdc) tools/synth.tcl $(SYNTH_DIR)/queue_depth
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.hash
 	rm -f $@ $(SYNTH_DIR)/synth.run.json
 	gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl $(SYNTH_DIR) $(QUEUE_DEPTH) $(SYNTH_THREADS) \
 		$(SYNTH_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
