@@ -4,7 +4,8 @@ Hooghly-MCS design review
 
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. Findings DR-1 to DR-14 come from the first review
-and R2-1 to R2-5 from a second review of the plan. Each row gives the failing
+and R2-1 to R2-5 from a second review of the plan. L-1 onwards were found
+later by the models, the testbench and the layout runs. Each row gives the failing
 case, its severity, the fix now in Hooghly-MCS specification or Hooghly-MCS
 interface, and the test or run that covers it. The Murphi models run under
 ``make model``, and their counterexamples C1 to C12 are listed in Hooghly-MCS
@@ -208,3 +209,87 @@ specification, section Model checking.
        to its bank until it issues, and its bank's precharge is no longer held
        for row hits, in read mode and in a drain.
      - Murphi ordering and drain model (C5, C3, C2), bench run starve
+   * - L-1
+     - A write waits while younger writes to other lines complete. The count
+       of completed lines passes its sequence number by more than the
+       modulus resolves, so the compare calls it incomplete again and the
+       write hangs with a read behind it.
+     - High
+     - The complete flag is set once and never cleared.
+     - Murphi ordering and drain model (C1), bench run hazards (sequence
+       wrap vector)
+   * - L-2
+     - With the starvation hold across both queues, a starved read that is
+       not picked in a drain holds back the write that the dependency drain
+       waits for. With only column commands held, a younger entry to another
+       row closes the starved entry's row.
+     - Medium
+     - The oldest starved entry of both queues, once its dependency is
+       clear, holds every command of every other entry to its bank and
+       issues in either mode.
+     - Murphi ordering and drain model (C2, C3), bench run starve
+   * - L-3
+     - A write burst issued ``T_RTW`` after a RD meets the read burst on the
+       data bus when ``T_RDDATA_EN`` exceeds ``T_WRDATA_EN`` by more than
+       ``T_RTW`` less 4.
+     - Medium
+     - Programming rule: ``T_RTW`` + ``T_WRDATA_EN`` is at least
+       ``T_RDDATA_EN`` + 4.
+     - Bench runs apb and random, with the protocol checker's data bus check
+   * - L-4
+     - With every read-buffer line reserved, the grant still saw free space
+       for the RD already on the outputs, because the space was registered
+       twice. The full-queue run issued 70 RDs against 64 lines and held back
+       return credits.
+     - High
+     - The RD on the outputs is counted into the used lines in its own
+       cycle, so the next possible read pick, four cycles later, sees it.
+     - Bench run full
+   * - L-5
+     - After an APPLY of ``T_RCD`` 23 and ``T_RAS`` 21, the precharge that an
+       entry to another row needs is ready before the column command of the
+       entry whose activate opened the row. One bank alternated ACT and PREpb
+       every 21 cycles, and the waiting read never issued.
+     - High
+     - A row opened by an activate is held for its opener until a column
+       command uses it. The hold lapses outside the opener's mode and at the
+       starved bank.
+     - Bench run apb
+   * - L-6
+     - A drain that ended while the next one would start at once left one
+       cycle with no write eligible, and the workload run measured 4.005 mclk
+       cycles a line against 4.0.
+     - Medium
+     - Such a drain carries on with its count cleared. After the write
+       limit, waiting reads still get their turn first.
+     - Bench run workload (``bench_mclk_per_line``)
+   * - L-7
+     - Static IR drop was 2.44% on VDD and 2.63% on VSS against 2%, with the
+       block fed only where the chip's straps cross its M9 straps.
+     - Medium
+     - M5 straps every 21 rail periods, and the macro grids tied to M8.
+     - Sign-off ir
+   * - L-8
+     - A tie cell's net was named after the port ``test_scan_out[0]`` and
+       drove it as well, so every gate-level run saw chip select low on p1.
+     - Medium
+     - The tie net is renamed, and the port keeps its own driver.
+     - Equivalence of the final netlist, sign-off gatesim
+   * - L-9
+     - The flow's port buffering skips inputs under case analysis
+       (``test_mode``) and some others (``mesh_wdata_valid``), and later
+       repairs removed some port buffers, against the rule that every
+       digital port has a buffer.
+     - Low
+     - Missing port buffers are inserted after global placement, and the
+       port nets are kept from then on.
+     - Sign-off electrical
+   * - L-10
+     - The testbench failed the hazards run when only writes had waited 300
+       mclk cycles with nothing issued. Two writes whose data completed after
+       their rank's refresh fell due waited through PREab, ``T_RP`` and
+       ``T_RFC`` (354 cycles), as the refresh rules require.
+     - Low (testbench)
+     - The testbench's stall window includes ``T_WR``, ``T_RP`` and ``T_RFC``.
+       No design change.
+     - Bench run hazards

@@ -842,8 +842,9 @@ The block is specified only for settings that keep these rules:
   write burst never meets the read burst before it on the data bus,
 * ``WRITE_LOW`` is less than ``WRITE_HIGH``, and ``WRITE_HIGH`` is at most
   ``QUEUE_DEPTH``,
-* ``T_RAS`` is at least ``T_RCD``, so that a starved entry's column command
-  comes before a younger entry can close its row,
+* ``T_RAS`` is at least 5, so that the fresh-row hold (Hooghly-MCS
+  specification, section Page policy and row predictor) is in place before
+  the bank's first precharge is allowed,
 * ``DRAIN_WRITES`` is at least 1,
 * the registers from ``T_RCD`` to ``T_RFC`` are applied only while no request
   is outstanding and no command is in flight, that is before the mesh sends

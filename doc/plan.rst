@@ -350,7 +350,7 @@ Read mode and write drain
 -------------------------
 
 The scheduler is in read mode or in a write drain, and outside a drain no write
-is issued. During a drain it issues writes and their row commands. A read that
+is issued except a starved one (Starvation). During a drain it issues writes and their row commands. A read that
 a queued write waits on is promoted and issues its row and column commands. A
 read that hits an open row marked for reuse can issue its column command
 (a speculative read) while ``SPECULATIVE_ENABLE`` is set. A bank is marked for
@@ -384,24 +384,42 @@ An idle drain ends instead when a read is queued or no write is ready to go,
 and becomes a watermark or dependency drain if one of those starts meanwhile.
 No drain ends while a read waits on a write whose data is complete.
 
+A drain that ends in a cycle in which a drain would start again carries on
+without a gap. This happens when a write is ready to go and either the read
+queue is empty, or the write count is at ``WRITE_HIGH`` with no read aged and
+no hold after ``DRAIN_WRITES``. Its count of granted writes is cleared, and it
+carries on as an idle drain if the read queue is empty and the write count is
+below ``WRITE_HIGH``. Without this, one cycle with no write eligible is lost
+at each restart, which costs the peak rate.
+
 Starvation
 ----------
 
 An entry is starved once it has waited more than ``STARVE_AGE`` cycles since
-its arrival. The oldest starved entry of each queue blocks the column commands
-of younger entries of the same queue to its bank until it issues, in read mode
-and in a drain. Its bank is also exempt from the page rule that holds a
-conflicting precharge while other entries of the queue hit the open row. The
-other queue is not blocked, because in each mode only one queue issues column
-commands, promoted reads aside. The entries that a starved entry depends on are
-older than it, so the rule never blocks them.
+its arrival. Each queue offers its oldest starved entry once the entry has no
+open dependency and, for a write, its data is complete. Of the two offers the
+scheduler keeps the entry that arrived first. Until that entry issues its
+column command, every command of every other entry of both queues to its bank
+is held, and the entry itself issues its row and column commands in read mode
+and in a drain. Its bank is exempt from the page rule that holds a conflicting
+precharge and from the fresh-row hold. The choice takes effect three cycles
+after the entry becomes the oldest starved one, so other entries can still
+issue to the bank meanwhile. The entries that a starved entry depends on are
+older than it and starved first, so the rule never blocks them.
 
 Page policy and row predictor
 -----------------------------
 
 A precharge that an entry needs to open another row waits while other entries
 of the same queue hit the open row, except for reads during a drain and at a
-starved entry's bank. After every column command the predictor counter of the
+starved entry's bank. A row opened by an activate is held for the entry that
+opened it until a column command, a precharge or a rank-wide command reaches
+the bank. Meanwhile no other entry precharges the bank and the page close
+leaves the row open. The hold applies in the opener's own mode only (a write's
+row in a drain, a read's row in read mode, a promoted read's row in both) and
+never at the starved entry's bank. Without it, a precharge for another row
+that becomes ready at ``T_RAS`` before the opener's column command at
+``T_RCD`` closes the row again and again. After every column command the predictor counter of the
 row is read. The row is closed with PREpb, as soon as its timing allows, if no
 queued entry of either queue hits it and the counter after its update is below
 ``KEEP_OPEN_THRESHOLD``. A row hit that arrives meanwhile cancels the close.
@@ -1173,14 +1191,13 @@ testbench, and each rule that fixes it is stated in this specification.
    * - C2
      - With starvation across both queues, a starved read that is not picked
        in a drain holds back the write that a dependency drain waits for.
-     - In the model, a starved entry is picked in either mode. The RTL limits
-       the rule to the entry's own queue (Starvation)
+     - A starved entry is picked in either mode, and only once its
+       dependency is clear (Starvation)
    * - C3
      - With only column commands held, a younger entry to another row of the
        bank closes the starved entry's row.
-     - In the model, every command of younger entries is held. The RTL holds
-       column commands, and ``T_RAS`` of at least ``T_RCD`` with column
-       commands first keeps the row open long enough
+     - Every command of other entries to the starved entry's bank is held
+       (Starvation)
    * - C4
      - A write below ``WRITE_HIGH`` with no later request is never written.
      - Idle drain
@@ -1219,25 +1236,23 @@ testbench, and each rule that fixes it is stated in this specification.
      - The timer load value matches the pipeline's delay
 
 The models also settled that a write may be picked outside a drain only
-through the idle drain, that ``WRITE_LOW`` must be below ``WRITE_HIGH``, that
+through the idle drain or as the starved entry, that ``WRITE_LOW`` must be below ``WRITE_HIGH``, that
 "no write is ready" counts a write's dependency, complete flag and starvation
 but not bank timing, and that the request FIFO is safe by the credits alone
 only at 2 x ``QUEUE_DEPTH`` entries. The smaller FIFO of the RTL rests on the
 clock ratio and one pop per mclk cycle (see Crossings), which no model covers.
 
-All eleven vector files from the reference model were replayed once on the
-RTL with no error. The worst read latency was 1,146 mclk cycles, for the
-starved read of the row-hit stream.
+The vector files from the reference model are replayed by the testbench's
+hazards run, which passes on the RTL. Its worst read latency is 1,213 mclk
+cycles, for the starved read of the row-hit stream.
 
 
 Targets
 =======
 
-No target figure has been measured yet, and the results will be recorded with
-the runs. Of the project's own checks, the clock controller simulation has run
-on the RTL of both controllers without a failure, over 17,344 mode changes and
-8,672 capture requests on mclk and 17,152 mode changes and 8,576 capture
-requests on fclk. Its run on the netlist has not been made yet.
+The limits and the check that measures each are listed below. Measured
+figures stand in the README's table and in the run records, each with the run
+that made it.
 
 .. list-table::
    :header-rows: 1
