@@ -225,9 +225,10 @@ module row_predictor
     end
   end
 
-  always_comb begin
-    updated_word = current_word;
-    updated_word[8*word_byte +: 8] = updated_count;
+  // one mux per byte lane, because synthesis lost the new count when it was written
+  // through a variable part-select over a default assignment
+  for (genvar k = 0; k < 4; k++) begin : g_lane
+    assign updated_word[8*k +: 8] = (word_byte == 2'(k)) ? updated_count : current_word[8*k +: 8];
   end
 
   always_ff @(posedge clock) begin
