@@ -34,7 +34,7 @@ test: ci
 
 # lock, design and the testbench, by the sign-off command
 function:
-	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
 # constraints and taps on the placed design
 early: $(PLACE_DEF)

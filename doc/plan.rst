@@ -950,6 +950,30 @@ At placement, with scan flops, clock gates, OCV and uncertainty in, slack must
 be within 5% of the period (-42 ps on mclk, -36 ps on fclk) before the RTL is
 frozen.
 
+Hold exceptions in shift mode
+-----------------------------
+
+Every crossing between clock domains is bounded by ``set_max_delay`` with its
+hold check removed. In shift mode every domain runs on tclk, so these hold
+exceptions lie inside one clock there. They hide no failure, for these
+reasons:
+
+* A target that is a scan flop (the FIFO read registers, the read-return
+  tags, the APB settings) loads its scan input while ``test_scan_en`` is
+  high, and its D input is not captured. Source and target lie in different
+  functional domains, and each chain stays within one domain, so no scan
+  path runs between them.
+* A target that is off the chains (a synchronizer stage, a clock
+  controller's flop) takes no part in the shifted data, and its state is not
+  controlled by a pattern in any case. A hold race can only change a value
+  that the pattern does not rely on.
+* The test gates' enables change only while tclk is held low.
+
+In capture mode only one domain is pulsed per pattern, while tclk is
+stopped, so the source and target of a crossing never take the same edge.
+The scan shift simulation of the final netlist shifts a pattern through every
+chain in shift mode and fails on a lost or repeated bit.
+
 
 Size
 ====
