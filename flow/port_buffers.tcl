@@ -18,6 +18,11 @@ foreach port [get_ports *] {
   if { $net == "" || $name in $clock_sources } {
     continue
   }
+  # supply nets stay free, or global_connect skips them from here on
+  set db_net [[ord::get_db_block] findNet [get_full_name $net]]
+  if { [$db_net getSigType] in {POWER GROUND} } {
+    continue
+  }
   if { [get_property $port direction] == "input" } {
     set logic {}
     foreach pin [get_pins -quiet -of_objects $net] {
