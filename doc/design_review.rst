@@ -293,3 +293,37 @@ specification, section Model checking.
      - The testbench's stall window includes ``T_WR``, ``T_RP`` and ``T_RFC``.
        No design change.
      - Bench run hazards
+   * - L-11
+     - Read for synthesis, the row predictor's byte update through a
+       variable part-select lost the new count in lanes other than 0. Stale
+       counts closed pages early, and the hazards run hung with 23 writes to
+       rows 700 to 702 of one bank, while the RTL simulation passed.
+     - High
+     - The updated word is one 2:1 mux per byte lane.
+     - Sign-off mutants (every run with no mutant on), bench run hazards
+   * - L-12
+     - The port-buffer hook marked the supply nets dont_touch, so the filler,
+       decap and late buffer cells were left off the supplies (174,056 pins).
+     - High
+     - The hook leaves the supply nets alone.
+     - Sign-off grid and ir
+   * - L-13
+     - With a random start state the mclk controller's gate can start
+       closed, so the reset reaches the DFI registers a few cycles later. The
+       testbench judged the DFI before that and failed every gate-level run
+       of the final netlist at 5.215 ns. In shift mode the DFI registers
+       carry scan data, which the testbench took as traffic.
+     - Low (testbench)
+     - The testbench allows the controllers' 10 settling cycles at power-up
+       and takes no DFI traffic from the first shift edge until the mclk
+       reset has been low in functional mode for 16 edges. No design change.
+     - Sign-off gatesim of the final netlist
+   * - L-14
+     - The reset_min run writes an APPLY in shift mode. On the final netlist
+       the APB registers are scan flops, so no APB transfer can complete in
+       shift and the run fails. It passes on the RTL and the synthesized
+       netlist.
+     - Low (testbench)
+     - Open. The step belongs in capture mode, where the APB domain takes
+       a tclk pulse.
+     - Sign-off gatesim of the final netlist (listed miss)

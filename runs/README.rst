@@ -74,7 +74,17 @@ or report lines, the cause and the fix.
      - 4 edges over the derated capacity, none over the real one
      - router 0, deck 0 beyond the stock rules
      - 81,256 placed cells, 65%
+   * - R4 RTL freeze, whole sign-off
+     - GDS, SIGNOFF OPEN
+     - +2.8 (sign-off)
+     - 0
+     - +9.3
+     - 18 edges over the derated capacity, detailed routing clean
+     - router 0, deck 0 beyond the stock rules
+     - 83,104 placed cells, 65%
 
 Records: `first synthesis and queue depth <01-synthesis-and-depth.rst>`_,
 `placed timing <02-placed-timing.rst>`_, `first route and sign-off
-<03-first-route-and-signoff.rst>`_.
+<03-first-route-and-signoff.rst>`_, `RTL freeze and whole sign-off
+<04-rtl-freeze-and-signoff.rst>`_. ``signoff.csv`` is written by the
+sign-off command's ``--record`` option in run R4.
