@@ -34,10 +34,10 @@ export FLOORPLAN_PLAN = $(FLOW_PLAN_DIR)/plan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/placement_plan.tcl
 
-# the chip's mesh owns every third M7 track, counted from the die's first track
+# The chip's mesh owns every third M7 track. The floorplan sets the phase,
+# counted from the die's first track, with the die width (outline.mk).
 export MESH_TRACK_LAYER = M7
 export MESH_TRACK_PERIOD = 3
-export MESH_TRACK_PHASE = 0
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

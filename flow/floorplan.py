@@ -22,6 +22,7 @@ parser.add_argument("--top", default="hooghly_mcs")
 parser.add_argument("--lef", action="append", required=True)
 parser.add_argument("--tracks", required=True, help="the platform's make_tracks script")
 parser.add_argument("--halo", type=float, nargs=2, default=[1.0, 1.0])
+parser.add_argument("--mesh", nargs=2, required=True, metavar=("LAYER", "PERIOD"), help="the mesh's track layer and period")
 parser.add_argument("--plan", required=True, help="Tcl plan that the flow sources")
 parser.add_argument("--outline", required=True, help="make include with the die and core")
 parser.add_argument("--report", required=True, help="JSON record of the plan")
@@ -125,7 +126,19 @@ core_area = (cell_area + macro_area) / UTILIZATION
 core_height = snap(math.sqrt(core_area / ASPECT), 0, row_height, +1)
 core_width = snap(core_area / core_height, 0, 2 * site_width, +1)
 core = (CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + core_width, CORE_MARGIN + core_height)
-die = (0.0, 0.0, round(core[2] + CORE_MARGIN, 3), round(core[3] + CORE_MARGIN, 3))
+
+# The die width is rounded up so that the east edge lies half a pitch past a
+# mesh track, as the west edge does, and the reserved phase is chosen so that
+# a mirrored copy reserves the same tracks. The extra width goes to the east
+# margin.
+mesh = tracks[args.mesh[0]]
+mesh_period = int(args.mesh[1])
+mesh_pitches = math.ceil((core[2] + CORE_MARGIN - 2 * mesh["-x_offset"]) / mesh["-x_pitch"] - 1e-9)
+while mesh_pitches % 2 and mesh_period % 2 == 0:
+    mesh_pitches += 1
+mesh_phase = next(phase for phase in range(mesh_period) if (2 * phase - mesh_pitches) % mesh_period == 0)
+die_width = round(2 * mesh["-x_offset"] + mesh_pitches * mesh["-x_pitch"], 3)
+die = (0.0, 0.0, die_width, round(core[3] + CORE_MARGIN, 3))
 
 
 # macro rows
@@ -339,6 +352,7 @@ for controller, clock in (("u_fclk_controller", "fclk"), ("u_mclk_controller", "
 with open(args.outline, "w") as outline:
     outline.write(f"export DIE_AREA = {' '.join(f'{v:.3f}' for v in die)}\n")
     outline.write(f"export CORE_AREA = {' '.join(f'{v:.3f}' for v in core)}\n")
+    outline.write(f"export MESH_TRACK_PHASE = {mesh_phase}\n")
 
 with open(args.plan, "w") as plan:
     plan.write("set floorplan_macros {\n")

@@ -111,6 +111,7 @@ $(FLOORPLAN_ODB): $(FLOW_STAMPS)/floorplan.hash
 	$(FLOORPLAN_PYTHON) $(FLOW_DIR)/floorplan.py --netlist $(FLOW_NETLIST) $(addprefix --lef ,$(FLOW_LEFS)) \
 	  --tracks $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl \
 	  --halo $(call FLOW_CONFIG_VALUE,MACRO_ROWS_HALO_X) $(call FLOW_CONFIG_VALUE,MACRO_ROWS_HALO_Y) \
+	  --mesh $(call FLOW_CONFIG_VALUE,MESH_TRACK_LAYER) $(call FLOW_CONFIG_VALUE,MESH_TRACK_PERIOD) \
 	  --plan $(FLOW_PLAN_DIR)/plan.tcl --outline $(FLOW_PLAN_DIR)/outline.mk --report $(FLOW_PLAN_DIR)/plan.json \
 	  > $(FLOW_BUILD)/floorplan/plan.log 2>&1 || { tail -20 $(FLOW_BUILD)/floorplan/plan.log; exit 1; }
 	grep '^floorplan:' $(FLOW_BUILD)/floorplan/plan.log
