@@ -71,7 +71,8 @@ export PORT_BUFFER = BUFx4_ASAP7_75t_SL
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx16f_ASAP7_75t_L -no_inverters -max_skew 45 -max_slew 60
+  -root_buf BUFx16f_ASAP7_75t_L -no_inverters -max_skew 45 -max_slew 60 \
+  -sink_clustering_enable -sink_clustering_size 30 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 
