@@ -95,6 +95,7 @@ detailed_placement
 
 source $::env(FLOW_DIR)/timing_modes.tcl
 estimate_parasitics -placement
+source $::env(FLOW_DIR)/balance_test_clock.tcl
 report_clock_skew -setup
 report_clock_skew -hold
 
