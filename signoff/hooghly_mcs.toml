@@ -55,8 +55,9 @@ ports = ["test_scan_in*", "test_scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# The chip's grid above meets each M9 strap where one of its own straps
-# crosses, every 20 um, and feeds the block only there.
+# The chip's horizontal straps above the block alternate VDD and VSS every
+# 10 um (VDD at y = 10, 30, ... 110 and VSS at y = 20, 40, ... 120), and
+# feed each M9 strap of their own rail only where they cross it.
 [power]
 sources.VDD = [
   ["M9", 12.56, 10.0], ["M9", 12.56, 30.0], ["M9", 12.56, 50.0], ["M9", 12.56, 70.0], ["M9", 12.56, 90.0], ["M9", 12.56, 110.0],
@@ -80,30 +81,31 @@ sources.VDD = [
   ["M9", 206.96, 10.0], ["M9", 206.96, 30.0], ["M9", 206.96, 50.0], ["M9", 206.96, 70.0], ["M9", 206.96, 90.0], ["M9", 206.96, 110.0],
   ["M9", 217.76, 10.0], ["M9", 217.76, 30.0], ["M9", 217.76, 50.0], ["M9", 217.76, 70.0], ["M9", 217.76, 90.0], ["M9", 217.76, 110.0],
   ["M9", 228.56, 10.0], ["M9", 228.56, 30.0], ["M9", 228.56, 50.0], ["M9", 228.56, 70.0], ["M9", 228.56, 90.0], ["M9", 228.56, 110.0],
+  ["M9", 239.36, 10.0], ["M9", 239.36, 30.0], ["M9", 239.36, 50.0], ["M9", 239.36, 70.0], ["M9", 239.36, 90.0], ["M9", 239.36, 110.0],
 ]
 sources.VSS = [
-  ["M9", 7.16, 10.0], ["M9", 7.16, 30.0], ["M9", 7.16, 50.0], ["M9", 7.16, 70.0], ["M9", 7.16, 90.0], ["M9", 7.16, 110.0],
-  ["M9", 17.96, 10.0], ["M9", 17.96, 30.0], ["M9", 17.96, 50.0], ["M9", 17.96, 70.0], ["M9", 17.96, 90.0], ["M9", 17.96, 110.0],
-  ["M9", 28.76, 10.0], ["M9", 28.76, 30.0], ["M9", 28.76, 50.0], ["M9", 28.76, 70.0], ["M9", 28.76, 90.0], ["M9", 28.76, 110.0],
-  ["M9", 39.56, 10.0], ["M9", 39.56, 30.0], ["M9", 39.56, 50.0], ["M9", 39.56, 70.0], ["M9", 39.56, 90.0], ["M9", 39.56, 110.0],
-  ["M9", 50.36, 10.0], ["M9", 50.36, 30.0], ["M9", 50.36, 50.0], ["M9", 50.36, 70.0], ["M9", 50.36, 90.0], ["M9", 50.36, 110.0],
-  ["M9", 61.16, 10.0], ["M9", 61.16, 30.0], ["M9", 61.16, 50.0], ["M9", 61.16, 70.0], ["M9", 61.16, 90.0], ["M9", 61.16, 110.0],
-  ["M9", 71.96, 10.0], ["M9", 71.96, 30.0], ["M9", 71.96, 50.0], ["M9", 71.96, 70.0], ["M9", 71.96, 90.0], ["M9", 71.96, 110.0],
-  ["M9", 82.76, 10.0], ["M9", 82.76, 30.0], ["M9", 82.76, 50.0], ["M9", 82.76, 70.0], ["M9", 82.76, 90.0], ["M9", 82.76, 110.0],
-  ["M9", 93.56, 10.0], ["M9", 93.56, 30.0], ["M9", 93.56, 50.0], ["M9", 93.56, 70.0], ["M9", 93.56, 90.0], ["M9", 93.56, 110.0],
-  ["M9", 104.36, 10.0], ["M9", 104.36, 30.0], ["M9", 104.36, 50.0], ["M9", 104.36, 70.0], ["M9", 104.36, 90.0], ["M9", 104.36, 110.0],
-  ["M9", 115.16, 10.0], ["M9", 115.16, 30.0], ["M9", 115.16, 50.0], ["M9", 115.16, 70.0], ["M9", 115.16, 90.0], ["M9", 115.16, 110.0],
-  ["M9", 125.96, 10.0], ["M9", 125.96, 30.0], ["M9", 125.96, 50.0], ["M9", 125.96, 70.0], ["M9", 125.96, 90.0], ["M9", 125.96, 110.0],
-  ["M9", 136.76, 10.0], ["M9", 136.76, 30.0], ["M9", 136.76, 50.0], ["M9", 136.76, 70.0], ["M9", 136.76, 90.0], ["M9", 136.76, 110.0],
-  ["M9", 147.56, 10.0], ["M9", 147.56, 30.0], ["M9", 147.56, 50.0], ["M9", 147.56, 70.0], ["M9", 147.56, 90.0], ["M9", 147.56, 110.0],
-  ["M9", 158.36, 10.0], ["M9", 158.36, 30.0], ["M9", 158.36, 50.0], ["M9", 158.36, 70.0], ["M9", 158.36, 90.0], ["M9", 158.36, 110.0],
-  ["M9", 169.16, 10.0], ["M9", 169.16, 30.0], ["M9", 169.16, 50.0], ["M9", 169.16, 70.0], ["M9", 169.16, 90.0], ["M9", 169.16, 110.0],
-  ["M9", 179.96, 10.0], ["M9", 179.96, 30.0], ["M9", 179.96, 50.0], ["M9", 179.96, 70.0], ["M9", 179.96, 90.0], ["M9", 179.96, 110.0],
-  ["M9", 190.76, 10.0], ["M9", 190.76, 30.0], ["M9", 190.76, 50.0], ["M9", 190.76, 70.0], ["M9", 190.76, 90.0], ["M9", 190.76, 110.0],
-  ["M9", 201.56, 10.0], ["M9", 201.56, 30.0], ["M9", 201.56, 50.0], ["M9", 201.56, 70.0], ["M9", 201.56, 90.0], ["M9", 201.56, 110.0],
-  ["M9", 212.36, 10.0], ["M9", 212.36, 30.0], ["M9", 212.36, 50.0], ["M9", 212.36, 70.0], ["M9", 212.36, 90.0], ["M9", 212.36, 110.0],
-  ["M9", 223.16, 10.0], ["M9", 223.16, 30.0], ["M9", 223.16, 50.0], ["M9", 223.16, 70.0], ["M9", 223.16, 90.0], ["M9", 223.16, 110.0],
-  ["M9", 233.96, 10.0], ["M9", 233.96, 30.0], ["M9", 233.96, 50.0], ["M9", 233.96, 70.0], ["M9", 233.96, 90.0], ["M9", 233.96, 110.0],
+  ["M9", 7.16, 20.0], ["M9", 7.16, 40.0], ["M9", 7.16, 60.0], ["M9", 7.16, 80.0], ["M9", 7.16, 100.0], ["M9", 7.16, 120.0],
+  ["M9", 17.96, 20.0], ["M9", 17.96, 40.0], ["M9", 17.96, 60.0], ["M9", 17.96, 80.0], ["M9", 17.96, 100.0], ["M9", 17.96, 120.0],
+  ["M9", 28.76, 20.0], ["M9", 28.76, 40.0], ["M9", 28.76, 60.0], ["M9", 28.76, 80.0], ["M9", 28.76, 100.0], ["M9", 28.76, 120.0],
+  ["M9", 39.56, 20.0], ["M9", 39.56, 40.0], ["M9", 39.56, 60.0], ["M9", 39.56, 80.0], ["M9", 39.56, 100.0], ["M9", 39.56, 120.0],
+  ["M9", 50.36, 20.0], ["M9", 50.36, 40.0], ["M9", 50.36, 60.0], ["M9", 50.36, 80.0], ["M9", 50.36, 100.0], ["M9", 50.36, 120.0],
+  ["M9", 61.16, 20.0], ["M9", 61.16, 40.0], ["M9", 61.16, 60.0], ["M9", 61.16, 80.0], ["M9", 61.16, 100.0], ["M9", 61.16, 120.0],
+  ["M9", 71.96, 20.0], ["M9", 71.96, 40.0], ["M9", 71.96, 60.0], ["M9", 71.96, 80.0], ["M9", 71.96, 100.0], ["M9", 71.96, 120.0],
+  ["M9", 82.76, 20.0], ["M9", 82.76, 40.0], ["M9", 82.76, 60.0], ["M9", 82.76, 80.0], ["M9", 82.76, 100.0], ["M9", 82.76, 120.0],
+  ["M9", 93.56, 20.0], ["M9", 93.56, 40.0], ["M9", 93.56, 60.0], ["M9", 93.56, 80.0], ["M9", 93.56, 100.0], ["M9", 93.56, 120.0],
+  ["M9", 104.36, 20.0], ["M9", 104.36, 40.0], ["M9", 104.36, 60.0], ["M9", 104.36, 80.0], ["M9", 104.36, 100.0], ["M9", 104.36, 120.0],
+  ["M9", 115.16, 20.0], ["M9", 115.16, 40.0], ["M9", 115.16, 60.0], ["M9", 115.16, 80.0], ["M9", 115.16, 100.0], ["M9", 115.16, 120.0],
+  ["M9", 125.96, 20.0], ["M9", 125.96, 40.0], ["M9", 125.96, 60.0], ["M9", 125.96, 80.0], ["M9", 125.96, 100.0], ["M9", 125.96, 120.0],
+  ["M9", 136.76, 20.0], ["M9", 136.76, 40.0], ["M9", 136.76, 60.0], ["M9", 136.76, 80.0], ["M9", 136.76, 100.0], ["M9", 136.76, 120.0],
+  ["M9", 147.56, 20.0], ["M9", 147.56, 40.0], ["M9", 147.56, 60.0], ["M9", 147.56, 80.0], ["M9", 147.56, 100.0], ["M9", 147.56, 120.0],
+  ["M9", 158.36, 20.0], ["M9", 158.36, 40.0], ["M9", 158.36, 60.0], ["M9", 158.36, 80.0], ["M9", 158.36, 100.0], ["M9", 158.36, 120.0],
+  ["M9", 169.16, 20.0], ["M9", 169.16, 40.0], ["M9", 169.16, 60.0], ["M9", 169.16, 80.0], ["M9", 169.16, 100.0], ["M9", 169.16, 120.0],
+  ["M9", 179.96, 20.0], ["M9", 179.96, 40.0], ["M9", 179.96, 60.0], ["M9", 179.96, 80.0], ["M9", 179.96, 100.0], ["M9", 179.96, 120.0],
+  ["M9", 190.76, 20.0], ["M9", 190.76, 40.0], ["M9", 190.76, 60.0], ["M9", 190.76, 80.0], ["M9", 190.76, 100.0], ["M9", 190.76, 120.0],
+  ["M9", 201.56, 20.0], ["M9", 201.56, 40.0], ["M9", 201.56, 60.0], ["M9", 201.56, 80.0], ["M9", 201.56, 100.0], ["M9", 201.56, 120.0],
+  ["M9", 212.36, 20.0], ["M9", 212.36, 40.0], ["M9", 212.36, 60.0], ["M9", 212.36, 80.0], ["M9", 212.36, 100.0], ["M9", 212.36, 120.0],
+  ["M9", 223.16, 20.0], ["M9", 223.16, 40.0], ["M9", 223.16, 60.0], ["M9", 223.16, 80.0], ["M9", 223.16, 100.0], ["M9", 223.16, 120.0],
+  ["M9", 233.96, 20.0], ["M9", 233.96, 40.0], ["M9", 233.96, 60.0], ["M9", 233.96, 80.0], ["M9", 233.96, 100.0], ["M9", 233.96, 120.0],
 ]
 
 [[allow]]
