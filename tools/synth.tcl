@@ -40,6 +40,12 @@ set_design_rules -same_polarity
 read_rtl -top hooghly_mcs -parameter QUEUE_DEPTH=$queue_depth $sources
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
+# Transition and fanout are repaired after placement, where the wires are known. Buffering for them here would be
+# blind and would change the netlist that the outline was frozen on, so the limits go back to the library's.
+set_max_transition 320 [current_design]
+set_max_transition 320 -clock_path [all_clocks]
+set_max_fanout 1000 [current_design]
+
 # Synthesis passes a clock through a gate whose enable is held by case analysis, and through a mux whose select is.
 # Cut tclk where it joins the mclk, fclk and APB trees, as the constraints mean in this mode.
 set_case_analysis 0 [get_pins {*_controller.u_combine.u_cell/B u_pclk_mux.u_cell/B1}]
