@@ -7,7 +7,7 @@
 # ahead of the earlier tree's test gate until the two means agree at the fast
 # corner, where hold is judged.
 set block [ord::get_db_block]
-set balance_scene shift_fast
+set ::balance_scene shift_fast
 set balance_cell BUFx4_ASAP7_75t_L
 set balance_limit 6
 
@@ -72,7 +72,7 @@ while { 1 } {
     dict set means $domain [tclk_mean [dict get $registers $domain]]
   }
   set gap [expr { [dict get $means fclk] - [dict get $means mclk] }]
-  utl::info FLW 942 [format "tclk mean arrival at %s: mclk %.1f, fclk %.1f ps" $balance_scene \
+  utl::info FLW 942 [format "tclk mean arrival at %s: mclk %.1f, fclk %.1f ps" $::balance_scene \
     [dict get $means mclk] [dict get $means fclk]]
   set early [expr { $gap > 0 ? "mclk" : "fclk" }]
 

@@ -55,7 +55,7 @@ export POST_PDN_TCL = $(FLOW_DIR)/post_grid.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/setup_dont_use.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_global_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/setup_dont_use.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 export SCAN_CHAINS = 16

@@ -192,6 +192,7 @@ proc free_output_port { bterm } {
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set band_height [expr { 10 * $row_height }]
 set tie_net [$block findNet [scan_tie_name]]
+$tie_net setDoNotTouch 0
 set scan_enable [[$block findBTerm test_scan_en] getNet]
 set leaf_buffers {}
 set chain_index 0
