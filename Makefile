@@ -11,13 +11,14 @@ FLOW_HOME ?= /opt/orfs/flow
 export QUEUE_DEPTH FLOW_HOME
 
 include tools/tools.mk
+include tools/scan_capture.mk
 include flow/flow.mk
 include flow/handoff.mk
 
 # the flow names the netlist by its absolute path
 $(abspath $(SYNTH_NETLIST)): $(SYNTH_NETLIST) ;
 
-.PHONY: readme-image help test ci function early place-slack route-slack route-drc equivalence-final signoff-timing model signoff
+.PHONY: readme-image help test ci function early place-slack route-slack route-drc floorplan-check-demo equivalence-final signoff-timing model signoff
 
 help:
 	@echo "make test       what CI runs at every landing"
@@ -40,14 +41,29 @@ function:
 early: $(PLACE_DEF)
 	signoff run $(CONFIG) --early $(PLACE_DEF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
 
-place-slack: $(PLACE_TIMING)
-	python3 scripts/check_slack.py --report $(PLACE_TIMING) --pending $(PENDING) --stage place
+# setup of every mode at the slow corner; hold is only reported before its repair
+place-slack: $(PLACE_TIMING_ODB)
+	$(MAKE) --no-print-directory -j 3 placed-timing
+	python3 scripts/check_slack.py --stage place --gate setup --pending $(PENDING) --report $(PLACE_TIMING)
 
-route-slack: $(ROUTE_TIMING)
-	python3 scripts/check_slack.py --report $(ROUTE_TIMING) --pending $(PENDING) --stage route
+# setup and hold of every mode at both corners, the sessions side by side
+route-slack: $(ROUTE_TIMING_ODB) $(ROUTE_TIMING_SPEF)
+	$(MAKE) --no-print-directory -j 6 routed-timing
+	python3 scripts/check_slack.py --stage route --gate setup hold --pending $(PENDING) --report $(ROUTE_TIMING)
 
 route-drc: $(ROUTE_DEF)
 	python3 scripts/check_router_drc.py --report $(FLOW_BUILD)/route/drc.rpt --pending $(PENDING)
+
+# the first read-buffer macro left unmirrored must fail
+floorplan-check-demo: $(PLACE_DEF) $(FLOORPLAN_DEF)
+	mkdir -p $(CHECKS_DIR)
+	sed '/^    - u_read_buffer\.g_macro\\\[0\\\]\.u_regfile\.u_macro /s/) FN ;$$/) N ;/' $(PLACE_DEF) > $(CHECKS_DIR)/floorplan_demo.def
+	! cmp -s $(PLACE_DEF) $(CHECKS_DIR)/floorplan_demo.def
+	{ $(FLOORPLAN_PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --def $(CHECKS_DIR)/floorplan_demo.def --floorplan-def $(FLOORPLAN_DEF) \
+	  --settings $(FLOW_BUILD)/floorplan/settings.sh --chains $(PLACE_CHAINS) || true; } \
+	  | grep -v '^\[' | tee $(CHECKS_DIR)/floorplan_demo.log
+	grep -q '^FAIL  macro rows and facing pairs: read pair 0 is R0/R0' $(CHECKS_DIR)/floorplan_demo.log
+	grep -qx 'FLOORPLAN CHECK FAIL' $(CHECKS_DIR)/floorplan_demo.log
 
 equivalence-final: $(FINAL_DEF)
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(FINAL_NETLIST) EQ_NAME=final
@@ -69,11 +85,13 @@ ci:
 # every result from a clean checkout, then the sign-off command and the
 # project's own checks; a failure of any of them is the next work
 SIGNOFF_OWN_CHECKS := handoff final-checks read-latency xcheck clocksim
+# each of these passes only when its check fails on a bad input
+SIGNOFF_DEMOS := final-check-demos xcheck-inject floorplan-check-demo
 
 signoff: finish
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full || status=1; \
-	for check in $(SIGNOFF_OWN_CHECKS); do \
+	for check in $(SIGNOFF_OWN_CHECKS) $(SIGNOFF_DEMOS); do \
 	  make --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

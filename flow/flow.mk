@@ -42,7 +42,9 @@ PLACE_ODB := $(FLOW_BUILD)/place/hooghly_mcs.odb
 PLACE_DEF := $(FLOW_BUILD)/place/hooghly_mcs.def
 PLACE_NETLIST := $(FLOW_BUILD)/place/hooghly_mcs.v
 PLACE_CHAINS := $(FLOW_BUILD)/place/scan_chains.txt
-PLACE_TIMING := $(FLOW_BUILD)/place/timing.rpt
+TIMING_DIR := $(PROJECT_DIR)/build/ci-timing
+TIMING_MODES := func shift capture
+PLACE_TIMING := $(foreach mode,$(TIMING_MODES),$(TIMING_DIR)/place/$(mode)_SS.rpt)
 PLACE_IMAGE := $(FLOW_BUILD)/place/layout.png
 PLACE_SDC := $(FLOW_BUILD)/place/hooghly_mcs.sdc
 CTS_ODB := $(FLOW_BUILD)/cts/hooghly_mcs.odb
@@ -103,7 +105,6 @@ $(eval $(call content_stamp,cts,$(CTS_INPUTS),$(call config_section,clock tree,g
 $(eval $(call content_stamp,grt,$(GRT_INPUTS),$(call config_section,global routing,detailed routing),$(FLOW_CORES)))
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS),$(call config_section,detailed routing,finishing),$(FLOW_CORES)))
 $(eval $(call content_stamp,finish,$(FINISH_INPUTS),$(call config_section,finishing,),$(FLOW_CORES)))
-$(eval $(call content_stamp,timing,$(FLOW_CONSTRAINTS) $(FLOW_DIR)/placed_timing.tcl $(FLOW_DIR)/set_rc.tcl,true,))
 
 flow-content-check:
 
@@ -144,17 +145,41 @@ $(PLACE_DEF): $(PLACE_ODB)
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/write_def.tcl RUN_LOG_NAME_STEM=3_write_def \
 	  FLOW_STAGE_ODB=$< FLOW_STAGE_DEF=$@ FLOW_STAGE_NETLIST=$(PLACE_NETLIST) > /dev/null
 
-ROUTE_TIMING := $(FLOW_BUILD)/route/timing.rpt
+ROUTE_TIMING := $(foreach mode,$(TIMING_MODES),$(foreach corner,SS FF,$(TIMING_DIR)/route/$(mode)_$(corner).rpt))
+ROUTE_TIMING_ODB := $(FINAL_ODB)
+ROUTE_TIMING_SPEF := $(ORFS_RESULTS)/6_final.spef
+PLACE_TIMING_ODB := $(PLACE_ODB)
+TIMING_INPUTS := $(FLOW_CONSTRAINTS) $(FLOW_DIR)/stage_timing.tcl $(FLOW_DIR)/set_rc.tcl
 
-$(ROUTE_TIMING): $(ROUTE_ODB) $(FLOW_STAMPS)/timing.hash
-	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/placed_timing.tcl RUN_LOG_NAME_STEM=5_routed_timing \
-	  FLOW_STAGE_ODB=$< FLOW_TIMING_SDC=$(FLOW_SDC) FLOW_TIMING_REPORT=$@ FLOW_TIMING_ROUTED=1 > /dev/null
-	cat $@
+.PHONY: routed-timing
+routed-timing: $(ROUTE_TIMING)
 
-$(PLACE_TIMING): $(PLACE_ODB) $(FLOW_STAMPS)/timing.hash
-	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/placed_timing.tcl RUN_LOG_NAME_STEM=3_placed_timing \
-	  FLOW_STAGE_ODB=$< FLOW_TIMING_SDC=$(FLOW_SDC) FLOW_TIMING_REPORT=$@ > /dev/null
-	cat $@
+# the final report's extraction of the routed layout
+$(ORFS_RESULTS)/6_final.spef: $(FINAL_ODB) ;
+
+$(TIMING_DIR)/inputs.hash: flow-content-check
+	@mkdir -p $(@D)
+	@sha256sum $(TIMING_INPUTS) | sed 's| $(PROJECT_DIR)/| |' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: timing inputs changed"; fi
+
+# One session for each mode and corner: with several loaded in one, clock
+# latencies mix and the fast corner gets slow delays. The report is named
+# MODE_CORNER.rpt.
+timing_session = mkdir -p $(@D) && \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_LAYER_RC=$(FLOW_DIR)/set_rc.tcl \
+  FLOW_TIMING_LIBS='$(call corner_libs,$(lastword $(subst _, ,$*)))' \
+  FLOW_TIMING_SDC=$(dir $(FLOW_SDC))$(firstword $(subst _, ,$*)).sdc \
+  FLOW_TIMING_STAGE=$(1) FLOW_TIMING_MODE=$(firstword $(subst _, ,$*)) FLOW_TIMING_CORNER=$(lastword $(subst _, ,$*)) \
+  FLOW_STAGE_ODB=$(2) FLOW_TIMING_PARASITICS=$(3) FLOW_TIMING_CLOCK_TREE=$(4) FLOW_TIMING_REPORT=$@ \
+  $(OPENROAD_EXE) -no_init -threads 1 -exit $(FLOW_DIR)/stage_timing.tcl > $(@:.rpt=.log) 2>&1 \
+  || { rm -f $@; tail -20 $(@:.rpt=.log); exit 1; }
+
+# ideal clocks and placement estimates, before hold repair
+$(TIMING_DIR)/place/%.rpt: $(PLACE_TIMING_ODB) $(TIMING_DIR)/inputs.hash
+	$(call timing_session,place,$(PLACE_TIMING_ODB),placement,0)
+
+$(TIMING_DIR)/route/%.rpt: $(ROUTE_TIMING_ODB) $(ROUTE_TIMING_SPEF) $(TIMING_DIR)/inputs.hash
+	$(call timing_session,route,$(ROUTE_TIMING_ODB),$(ROUTE_TIMING_SPEF),1)
 
 $(PLACE_IMAGE): $(PLACE_DEF) $(FLOW_DIR)/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_LEFS='$(FLOW_LEFS)' FLOW_STAGE_DEF=$< FLOW_IMAGE=$@ \

@@ -185,3 +185,40 @@ scheme = "qualified"
 from = ["u_apb_registers.programmed_q"]
 to = ["u_apb_registers.settings"]
 reason = "the programmed values are held while an apply is pending and loaded only after the apply request has crossed"
+
+# Faults of the project's own checks. A database or SPEF named by a relative
+# path is taken as it lies, with no rule of the flow behind it, so these
+# commands never rebuild a stage.
+[[fault]]
+name = "scan_in_hold_miss"
+patch = "tests/faults/scan_in_hold_miss.patch"
+command = "make --no-print-directory route-slack TIMING_MODES=shift TIMING_DIR=build/faults/route_slack ROUTE_TIMING_ODB=build/flow/final/hooghly_mcs.odb ROUTE_TIMING_SPEF=build/flow/orfs/results/asap7/hooghly_mcs/base/6_final.spef"
+says = "FAIL route-hold-shift-FF-tclk-tclk"
+needs = ["build/flow/final/hooghly_mcs.odb", "build/flow/orfs/results/asap7/hooghly_mcs/base/6_final.spef"]
+
+[[fault]]
+name = "capture_setup_miss"
+patch = "tests/faults/capture_setup_miss.patch"
+command = "make --no-print-directory place-slack TIMING_MODES=capture TIMING_DIR=build/faults/place_slack PLACE_TIMING_ODB=build/flow/place/hooghly_mcs.odb"
+says = "FAIL place-setup-capture-SS-mclk-mclk"
+needs = ["build/flow/place/hooghly_mcs.odb"]
+
+[[fault]]
+name = "moved_cell_drc"
+build = "make --no-print-directory -f tests/faults/faults.mk moved-cell-drc"
+command = "python3 scripts/check_router_drc.py --report build/flow/route/drc.rpt --pending signoff/pending"
+says = "ROUTER DRC FAIL"
+needs = ["build/flow/route/hooghly_mcs.odb", "build/flow/route/drc.rpt"]
+
+[[fault]]
+name = "late_read_command"
+patch = "tests/faults/late_read_command.patch"
+command = "make --no-print-directory read-latency"
+says = "READ_LATENCY FAIL"
+
+[[fault]]
+name = "three_pulse_capture"
+patch = "tests/faults/three_pulse_capture.patch"
+command = "make --no-print-directory clocksim"
+says = "CLOCKSIM FAIL"
+
