@@ -1,9 +1,12 @@
 HANDOFF_DIR ?= $(PROJECT_DIR)/build/handoff
-HANDOFF_WORK ?= $(PROJECT_DIR)/build/checks/handoff
-HANDOFF_THREADS ?= 4
+HANDOFF_WORK ?= $(HANDOFF_DIR)/work
+HANDOFF_COMMITTED ?= $(PROJECT_DIR)/handoff
+HANDOFF_THREADS ?= 2
 CHECKS_DIR ?= $(PROJECT_DIR)/build/checks
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift capture
+# capture times the APB ports on tclk, where func times them on pclk
+HANDOFF_MODEL_MODES := func shift capture
 HANDOFF_RUN = $(OPENROAD_EXE) -no_init -threads $(HANDOFF_THREADS) -exit
 
 PLATFORM_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -19,29 +22,52 @@ corner_libs = $(foreach vt,RVT LVT SLVT,\
 HANDOFF_GDS := $(HANDOFF_DIR)/hooghly_mcs.gds
 HANDOFF_LEF := $(HANDOFF_DIR)/hooghly_mcs.lef
 HANDOFF_NETLIST := $(HANDOFF_DIR)/hooghly_mcs.v
-HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/hooghly_mcs_$(corner).lib)
+HANDOFF_CHAINS := $(HANDOFF_DIR)/hooghly_mcs_scan_chains.txt
+HANDOFF_LIBERTY := $(foreach mode,$(HANDOFF_MODEL_MODES),\
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/hooghly_mcs_$(mode)_$(corner).lib))
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/hooghly_mcs_$(corner).spef)
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/hooghly_mcs_$(mode).sdc)
 HANDOFF_MODEL_SDC := $(HANDOFF_WORK)/constraints/func.sdc
+HANDOFF_PINS := $(HANDOFF_WORK)/pins.tsv
+HANDOFF_MACROS := $(HANDOFF_WORK)/macros.tsv
+HANDOFF_CLOCKS := $(foreach mode,$(HANDOFF_MODEL_MODES),\
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/clocks_$(mode)_$(corner).tsv))
+HANDOFF_FIGURES := $(HANDOFF_DIR)/hooghly_mcs_figures.txt
 
-.PHONY: handoff clock-tree-check clock-tree-check-placed clock-tree-check-slew slvt-share slvt-share-demo \
+# the abstract and the timing models are committed
+HANDOFF_COMMITTED_VIEWS := $(patsubst $(HANDOFF_DIR)/%,$(HANDOFF_COMMITTED)/%,$(HANDOFF_LEF) $(HANDOFF_LIBERTY))
+
+.PHONY: handoff handoff-compare pictures clock-tree-check clock-tree-check-placed clock-tree-check-slew slvt-share slvt-share-demo \
   layout-area layout-area-demo clocksim-netlist clock-controller-cut-demo final-checks final-check-demos
 
-handoff: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_LIBERTY) $(HANDOFF_SPEF) $(HANDOFF_SDC)
+handoff: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_CHAINS) $(HANDOFF_LIBERTY) $(HANDOFF_SPEF) \
+  $(HANDOFF_SDC) $(HANDOFF_FIGURES) $(HANDOFF_COMMITTED_VIEWS)
 	@ls -l $^
+
+$(HANDOFF_COMMITTED)/%: $(HANDOFF_DIR)/%
+	mkdir -p $(@D)
+	cp $< $@
 
 $(HANDOFF_GDS): $(FINAL_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_LEF) $(HANDOFF_NETLIST) &: $(FINAL_ODB) $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/handoff_names.tcl
+$(HANDOFF_CHAINS): $(PLACE_CHAINS)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_PINS) $(HANDOFF_MACROS) &: $(FINAL_ODB) \
+  $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/handoff_names.tcl
 	mkdir -p $(@D) $(HANDOFF_WORK)
-	HANDOFF_ODB=$< HANDOFF_LEF=$(HANDOFF_LEF) HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
+	HANDOFF_ODB=$< HANDOFF_LEF=$(HANDOFF_LEF) HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_WORK=$(HANDOFF_WORK) \
+	  HANDOFF_PINS=$(HANDOFF_PINS) HANDOFF_MACROS=$(HANDOFF_MACROS) \
 	  HANDOFF_MESH_LAYER=$(call FLOW_CONFIG_VALUE,MESH_TRACK_LAYER) \
+	  HANDOFF_MESH_PERIOD=$(call FLOW_CONFIG_VALUE,MESH_TRACK_PERIOD) \
 	  $(HANDOFF_RUN) $(FLOW_DIR)/handoff.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
 	grep '^opened [1-9]' $(HANDOFF_WORK)/abstract.log
-	test -s $(HANDOFF_LEF) && test -s $(HANDOFF_NETLIST)
+	grep '^all [1-9].* shapes lie in' $(HANDOFF_WORK)/abstract.log
+	test -s $(HANDOFF_LEF) && test -s $(HANDOFF_NETLIST) && test -s $(HANDOFF_PINS) && test -s $(HANDOFF_MACROS)
 
 # The timing models are written from a copy of the constraints without port
 # drivers, which the model would otherwise count into every arc.
@@ -53,16 +79,28 @@ $(HANDOFF_MODEL_SDC): $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
 	! grep -q set_driving_cell $(@D)/*.sdc
 	test -s $@
 
-# one session a corner: extraction, then the model on that corner alone
-$(HANDOFF_DIR)/hooghly_mcs_%.lib $(HANDOFF_DIR)/hooghly_mcs_%.spef: $(FINAL_ODB) $(HANDOFF_MODEL_SDC) \
-  $(FLOW_DIR)/handoff_timing.tcl $(FLOW_DIR)/handoff_names.tcl
-	mkdir -p $(HANDOFF_DIR)
-	HANDOFF_ODB=$< HANDOFF_LIBS='$(call corner_libs,$*)' HANDOFF_RC_RULES=$(PLATFORM_RC_RULES) \
-	  HANDOFF_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_CORNER=$* \
-	  HANDOFF_SPEF=$(HANDOFF_DIR)/hooghly_mcs_$*.spef HANDOFF_LIBERTY=$(HANDOFF_DIR)/hooghly_mcs_$*.lib \
-	  $(HANDOFF_RUN) $(FLOW_DIR)/handoff_timing.tcl > $(HANDOFF_WORK)/timing_$*.log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/timing_$*.log; exit 1; }
-	test -s $(HANDOFF_DIR)/hooghly_mcs_$*.spef && test -s $(HANDOFF_DIR)/hooghly_mcs_$*.lib
+# parasitics of one corner; the kit has one set of extraction rules
+$(HANDOFF_DIR)/hooghly_mcs_%.spef: $(FINAL_ODB) $(FLOW_DIR)/handoff_spef.tcl $(FLOW_DIR)/handoff_names.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	HANDOFF_ODB=$< HANDOFF_RC_RULES=$(PLATFORM_RC_RULES) HANDOFF_SPEF=$@ \
+	  $(HANDOFF_RUN) $(FLOW_DIR)/handoff_spef.tcl > $(HANDOFF_WORK)/spef_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/spef_$*.log; exit 1; }
+	test -s $@
+
+# one session a mode and corner, so that no other corner's delays reach the model
+define handoff_model
+$(HANDOFF_DIR)/hooghly_mcs_$(1)_$(2).lib $(HANDOFF_WORK)/clocks_$(1)_$(2).tsv &: $(FINAL_ODB) \
+  $(HANDOFF_DIR)/hooghly_mcs_$(2).spef $(HANDOFF_MODEL_SDC) $(FLOW_DIR)/handoff_timing.tcl $(FLOW_DIR)/handoff_names.tcl
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	HANDOFF_ODB=$(FINAL_ODB) HANDOFF_LIBS='$(call corner_libs,$(2))' HANDOFF_SPEF=$(HANDOFF_DIR)/hooghly_mcs_$(2).spef \
+	  HANDOFF_SDC=$(dir $(HANDOFF_MODEL_SDC))$(1).sdc HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_WORK=$(HANDOFF_WORK) \
+	  HANDOFF_LIBERTY=$(HANDOFF_DIR)/hooghly_mcs_$(1)_$(2).lib HANDOFF_CLOCKS=$(HANDOFF_WORK)/clocks_$(1)_$(2).tsv \
+	  $(HANDOFF_RUN) $(FLOW_DIR)/handoff_timing.tcl > $(HANDOFF_WORK)/timing_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/timing_$(1)_$(2).log; exit 1; }
+	test -s $(HANDOFF_DIR)/hooghly_mcs_$(1)_$(2).lib && test -s $(HANDOFF_WORK)/clocks_$(1)_$(2).tsv
+endef
+$(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_model,$(mode),$(corner)))))
 
 # each mode's constraints as the timer reads them on the final layout
 $(HANDOFF_DIR)/hooghly_mcs_%.sdc: $(FINAL_ODB) $(HANDOFF_DIR)/hooghly_mcs_SS.spef $(wildcard $(PROJECT_DIR)/constraints/*.sdc) \
@@ -73,6 +111,42 @@ $(HANDOFF_DIR)/hooghly_mcs_%.sdc: $(FINAL_ODB) $(HANDOFF_DIR)/hooghly_mcs_SS.spe
 	  HANDOFF_WRITTEN_SDC=$@ $(HANDOFF_RUN) $(FLOW_DIR)/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
 	test -s $@
+
+# pins, clocks, port budgets and macros of this layout for the chip
+$(HANDOFF_FIGURES): $(HANDOFF_PINS) $(HANDOFF_MACROS) $(HANDOFF_CLOCKS) $(HANDOFF_SDC) $(FLOW_DIR)/handoff_figures.py
+	python3 $(FLOW_DIR)/handoff_figures.py --pins $(HANDOFF_PINS) --macros $(HANDOFF_MACROS) \
+	  --clocks $(HANDOFF_CLOCKS) --sdc $(HANDOFF_SDC) --out $@
+	test -s $@
+
+# boundary timing of two modes at one corner, arc by arc
+HANDOFF_COMPARE ?= func capture
+handoff-compare: $(HANDOFF_LIBERTY)
+	for corner in $(HANDOFF_CORNERS); do \
+	  python3 $(FLOW_DIR)/compare_models.py $(foreach mode,$(HANDOFF_COMPARE),$(HANDOFF_DIR)/hooghly_mcs_$(mode)_$$corner.lib) \
+	  || exit 1; \
+	done
+
+# pictures of the final layout: the macros and pin groups, and each fast
+# clock's tree over the macros
+PICTURES_DIR ?= $(PROJECT_DIR)/build/pictures
+PICTURE_CLOCKS := mclk fclk
+PICTURE_NAMES := layout_large $(addprefix clock_tree_,$(PICTURE_CLOCKS))
+PICTURES := $(foreach name,$(PICTURE_NAMES),$(PROJECT_DIR)/doc/images/$(name).png)
+
+pictures: $(PICTURES)
+
+$(foreach name,$(PICTURE_NAMES),$(PICTURES_DIR)/$(name).png) &: $(FINAL_DEF) $(FLOW_DIR)/handoff_pictures.tcl
+	mkdir -p $(PICTURES_DIR)
+	QT_QPA_PLATFORM=offscreen FLOW_LEFS='$(FLOW_LEFS)' PICTURE_DEF=$(FINAL_DEF) PICTURE_LIBS='$(call corner_libs,TT)' \
+	  PICTURE_SDC=$(PROJECT_DIR)/constraints/func.sdc PICTURE_CLOCKS='$(PICTURE_CLOCKS)' PICTURE_DIR=$(PICTURES_DIR) \
+	  PICTURE_WIDTH=2000 $(LAYOUT_VIEWER) $(FLOW_DIR)/handoff_pictures.tcl > $(PICTURES_DIR)/pictures.log 2>&1 \
+	  || { tail -20 $(PICTURES_DIR)/pictures.log; exit 1; }
+	for clock in $(PICTURE_CLOCKS); do grep "^$$clock tree: [1-9][0-9]* nets, [1-9]" $(PICTURES_DIR)/pictures.log || exit 1; done
+	for name in $(PICTURE_NAMES); do test -s $(PICTURES_DIR)/$$name.png || exit 1; done
+
+$(PICTURES): $(PROJECT_DIR)/doc/images/%.png: $(PICTURES_DIR)/%.png
+	mkdir -p $(@D)
+	cp $< $@
 
 # final layout checks that the sign-off command leaves to the project
 CHECK_LEFS := $(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef \

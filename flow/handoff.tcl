@@ -1,23 +1,195 @@
 read_db $::env(HANDOFF_ODB)
 source [file join [file dirname [info script]] handoff_names.tcl]
 
-# mesh tracks
-# The obstructions on the chip's mesh tracks only kept the router off them,
-# and the top level routes its mesh there, so they are dropped. The abstract
-# keeps exact shapes, because shapes grown to merge close those tracks again.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set opened 0
+set mesh_layer [[ord::get_db_tech] findLayer $::env(HANDOFF_MESH_LAYER)]
+set mesh_x [[$block findTrackGrid $mesh_layer] getGridX]
+set track_pitch [expr { [lindex $mesh_x 1] - [lindex $mesh_x 0] }]
+
+proc microns { value } {
+  global dbu
+  return [regsub {\.?0+$} [format %.3f [expr { double($value) / $dbu }]] ""]
+}
+
+# mesh tracks
+# The obstructions on the chip's mesh tracks only kept the router off them, and
+# are dropped. Each one, widened by a track pitch less a wire width on either
+# side, is the window that the chip's wire on that track needs at the layer's
+# spacing, and the abstract obstructs the layer everywhere else.
+set windows {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if { [[$box getTechLayer] getName] == $::env(HANDOFF_MESH_LAYER)
-       && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax] } {
+  if { [$box getTechLayer] == $mesh_layer && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax] } {
+    set grow [expr { $track_pitch - ([$box xMax] - [$box xMin]) }]
+    lappend windows [list [expr { [$box xMin] - $grow }] [expr { [$box xMax] + $grow }]]
     odb::dbObstruction_destroy $obstruction
-    incr opened
   }
 }
-puts "opened $opened $::env(HANDOFF_MESH_LAYER) tracks for the mesh"
-write_abstract_lef -bloat_factor 0 $::env(HANDOFF_LEF)
+if { ![llength $windows] } {
+  error "no $::env(HANDOFF_MESH_LAYER) track is reserved for the mesh"
+}
+puts "opened [llength $windows] $::env(HANDOFF_MESH_LAYER) tracks for the mesh"
+
+set strips {}
+set left [$die xMin]
+foreach window [lsort -integer -index 0 $windows] {
+  lassign $window low high
+  if { $low > $left } {
+    lappend strips [list $left $low]
+  }
+  set left [expr { max($left, $high) }]
+}
+if { $left < [$die xMax] } {
+  lappend strips [list $left [$die xMax]]
+}
+
+# the layer's obstruction section of an abstract, and where it lies
+proc layer_section { text layer } {
+  set obstructions [string first "\n  OBS\n" $text]
+  set start [string first "\n    LAYER $layer ;\n" $text $obstructions]
+  if { $obstructions < 0 || $start < 0 } {
+    error "the abstract has no $layer obstruction"
+  }
+  set end [string first "\n    LAYER " $text [expr { $start + 1 }]]
+  if { $end < 0 } {
+    set end [string first "\n  END\n" $text $start]
+  }
+  return [list $start $end]
+}
+
+proc read_text { path } {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
+
+# own metal check
+# Every shape of the block on the mesh layer must lie inside one strip, so the
+# exact abstract is read back before the strips stand in for it.
+write_abstract_lef -bloat_factor 0 $::env(HANDOFF_WORK)/exact.lef
+set text [read_text $::env(HANDOFF_WORK)/exact.lef]
+lassign [layer_section $text $::env(HANDOFF_MESH_LAYER)] start end
+set shapes 0
+set outside 0
+foreach {- x0 y0 x1 y1} [regexp -all -inline {RECT\s+(\S+) (\S+) (\S+) (\S+)} [string range $text $start $end]] {
+  incr shapes
+  set low [expr { round($x0 * $dbu) }]
+  set high [expr { round($x1 * $dbu) }]
+  set inside 0
+  foreach strip $strips {
+    if { $low >= [lindex $strip 0] && $high <= [lindex $strip 1] } {
+      set inside 1
+      break
+    }
+  }
+  if { !$inside } {
+    incr outside
+    puts "outside the strips: $x0 $y0 $x1 $y1"
+  }
+}
+unset text
+file delete $::env(HANDOFF_WORK)/exact.lef
+if { !$shapes || $outside } {
+  error "$outside of $shapes $::env(HANDOFF_MESH_LAYER) shapes lie on the mesh's tracks"
+}
+puts "all $shapes $::env(HANDOFF_MESH_LAYER) shapes lie in [llength $strips] strips"
+
+# abstract
+# Each layer in use is obstructed over the die, and the mesh layer by strips.
+# The writer's stamp line gives way to the project's own.
+write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_WORK)/abstract.lef
+set text [read_text $::env(HANDOFF_WORK)/abstract.lef]
+lassign [layer_section $text $::env(HANDOFF_MESH_LAYER)] start end
+set whole "\n    LAYER $::env(HANDOFF_MESH_LAYER) ;\n     RECT  [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]] ;"
+if { [string range $text $start [expr { $end - 1 }]] ne $whole } {
+  error "the abstract's $::env(HANDOFF_MESH_LAYER) obstruction is not the whole die"
+}
+set section "\n    LAYER $::env(HANDOFF_MESH_LAYER) ;"
+foreach strip $strips {
+  append section "\n     RECT  [microns [lindex $strip 0]] [microns [$die yMin]] [microns [lindex $strip 1]] [microns [$die yMax]] ;"
+}
+set text [string replace $text $start [expr { $end - 1 }] $section]
+regsub {^#[^\n]*\n} $text "" text
+set file [open $::env(HANDOFF_LEF) w]
+puts $file "# Generated by make handoff (flow/handoff.mk) from the final layout; do not edit."
+puts $file "# $::env(HANDOFF_MESH_LAYER) is open only on the tracks of the chip's mesh, one in $::env(HANDOFF_MESH_PERIOD)."
+puts -nonewline $file $text
+close $file
+
+# pins
+set file [open $::env(HANDOFF_PINS) w]
+puts $file "port\tdirection\tlayer\tside\tx\ty"
+foreach port [lsort -dictionary -index 0 [lmap port [$block getBTerms] { list [$port getName] $port }]] {
+  set port [lindex $port 1]
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      set side top
+      if { [$box xMin] <= [$die xMin] } { set side west }
+      if { [$box xMax] >= [$die xMax] } { set side east }
+      if { [$box yMin] <= [$die yMin] } { set side south }
+      if { [$box yMax] >= [$die yMax] } { set side north }
+      puts $file [join [list [$port getName] [string tolower [$port getIoType]] [[$box getTechLayer] getName] $side \
+        [microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] [microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]] \t]
+    }
+  }
+}
+close $file
+
+# macros and keep-outs
+# Each side gives the distance to the nearest row, other macro or core edge
+# that faces it.
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macros $inst
+  }
+}
+set neighbours {}
+foreach row [$block getRows] {
+  lappend neighbours [list row [$row getBBox]]
+}
+foreach inst $macros {
+  lappend neighbours [list [$inst getName] [$inst getBBox]]
+}
+set file [open $::env(HANDOFF_MACROS) w]
+puts $file "macro\tmaster\torient\tx0\ty0\tx1\ty1\twest\teast\tsouth\tnorth"
+foreach inst [lsort -dictionary -index 0 [lmap inst $macros { list [$inst getName] $inst }]] {
+  set inst [lindex $inst 1]
+  set box [$inst getBBox]
+  set gaps [dict create \
+    west [list [expr { [$box xMin] - [$core xMin] }] core] east [list [expr { [$core xMax] - [$box xMax] }] core] \
+    south [list [expr { [$box yMin] - [$core yMin] }] core] north [list [expr { [$core yMax] - [$box yMax] }] core]]
+  foreach neighbour $neighbours {
+    lassign $neighbour kind other
+    if { $kind eq [$inst getName] } {
+      continue
+    }
+    set across_y [expr { [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin] }]
+    set across_x [expr { [$other xMin] < [$box xMax] && [$other xMax] > [$box xMin] }]
+    set candidates {}
+    if { $across_y && [$other xMax] <= [$box xMin] } { lappend candidates west [expr { [$box xMin] - [$other xMax] }] }
+    if { $across_y && [$other xMin] >= [$box xMax] } { lappend candidates east [expr { [$other xMin] - [$box xMax] }] }
+    if { $across_x && [$other yMax] <= [$box yMin] } { lappend candidates south [expr { [$box yMin] - [$other yMax] }] }
+    if { $across_x && [$other yMin] >= [$box yMax] } { lappend candidates north [expr { [$other yMin] - [$box yMax] }] }
+    foreach {side gap} $candidates {
+      if { $gap < [lindex [dict get $gaps $side] 0] } {
+        dict set gaps $side [list $gap [expr { $kind eq "row" ? "row" : "macro" }]]
+      }
+    }
+  }
+  set fields [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] \
+    [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  foreach side {west east south north} {
+    lassign [dict get $gaps $side] gap kind
+    lappend fields "[microns $gap] $kind"
+  }
+  puts $file [join $fields \t]
+}
+close $file
 
 # taps, fill and decap cells stay out of the netlist
 set physical_only {}
