@@ -40,13 +40,180 @@ Clocks
      - Test port
      - 100 MHz
      - west
-     - Shift only, held low across every change of ``test_mode`` and
-       ``test_scan_en``
+     - Shift and APB-domain capture only, under the rules of section Test
 
 The three functional clocks are asynchronous to one another and to tclk. mclk
 and fclk must keep running in test mode, because the clock controllers that
 gate the capture pulses run on them. Each controller sits next to its clock
 pin.
+
+Clock controllers
+-----------------
+
+mclk and fclk each reach their tree through a clock controller
+(``u_mclk_controller`` and ``u_fclk_controller``, the same RTL). It holds
+two latch-based clock gates, one on the functional clock pin and one on
+tclk, whose outputs are joined by an OR gate that drives the root of the
+tree. A latch-based gate passes or blocks whole high phases and never cuts
+one.
+
+The gates are driven by 16 flops on the functional clock pin, with no reset
+and off the scan chains:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Flops
+     - Count
+     - Purpose
+   * - Synchronizers of ``test_mode``, ``test_scan_en``, the capture input
+       and the test gate's output
+     - 8
+     - Two stages each
+   * - ``capture_previous_q``
+     - 1
+     - Rise of the synchronized capture input
+   * - ``burst_q``
+     - 2
+     - Launch and capture pulse in flight
+   * - ``functional_enable_q`` and its previous value
+     - 2
+     - Enable of the functional gate
+   * - ``test_enable_q`` and its two previous values
+     - 3
+     - Enable of the test gate
+
+The tables below count rising edges of the domain's functional clock pin.
+Edge 1 is the first edge that samples the changed input. An input that
+changes within the setup and hold window of an edge may be taken there or
+one edge later, so every count can be one edge later. The figures hold for
+both controllers, in cycles of their own clock.
+
+.. list-table:: Edges at the root in each mode
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Mode
+     - Edges passed
+     - High phase at the root
+   * - func
+     - Every functional edge, no tclk edge
+     - The pin's high phase
+   * - shift
+     - Every tclk edge, no functional edge
+     - tclk's high phase
+   * - capture
+     - Two functional edges for each capture request, no tclk edge
+     - The pin's high phase, twice
+
+A capture request passes the two synchronizer stages at edges 1 and 2. The
+rise is seen between edges 2 and 3 and sets ``functional_enable_q`` at edge
+3, the functional gate's latch takes the enable while the clock is low, and
+edge 4 passes as the launch pulse. ``burst_q`` holds the enable for edge 5,
+the capture pulse, and the gate is closed again from edge 6. The launch
+edge thus comes 3 to 4 functional periods after the request (2.50 to
+3.33 ns on mclk, 2.14 to 2.86 ns on fclk), or one period later when the
+first stage takes the request late.
+
+.. list-table:: Latency of a mode change
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Change
+     - Result
+   * - ``test_mode`` rises, func to shift
+     - Last functional pulse at edge 3. The test gate is open from edge 5,
+       and the first tclk rise after edge 5 passes.
+   * - ``test_mode`` rises, func to capture
+     - Last functional pulse at edge 3
+   * - ``test_mode`` falls, shift to func
+     - The test gate's enable falls at edge 3. The first functional pulse
+       is at edge 7, or later by the rest of a tclk high phase if tclk was
+       left running.
+   * - ``test_mode`` falls, capture to func
+     - First functional pulse at edge 4
+   * - ``test_scan_en`` falls, shift to capture
+     - The test gate's enable falls at edge 3. A capture request whose
+       first sampling edge is edge 4 or later is taken, the first launch
+       being at edge 7. An earlier request is ignored.
+   * - ``test_scan_en`` rises, capture to shift
+     - The test gate is open from edge 3.
+   * - Power-up, no reset
+     - Settled within 10 edges in every mode
+
+Every change settles within 8 edges, and the 16 cycles that the tester must
+allow (section Test) leave the rest as margin.
+
+Clock controller simulation
+---------------------------
+
+The controller testbench (``make clocksim``) drives one controller at 833 ps
+(mclk) and at 714 ps (fclk), with tclk at 10 ns. It makes each of the eight
+changes between func, shift and capture, with the changing edge swept in
+10 ps steps across a functional period and across a tclk period, once with
+tclk stopped and once with it left running. After each change it waits 16
+functional cycles and one tclk period, and then checks the new mode: eight
+functional pulses and no tclk pulse in func, two tclk pulses and no
+functional pulse in shift, and exactly two functional pulses per capture
+request, one period apart, in capture. Throughout the run every phase at
+the root must be at least 0.4 of a functional period, and every high phase
+must last 0.4 to 0.6 of a functional or a tclk period. Three more
+controllers start from an unknown state to measure the settling at
+power-up.
+
+The simulation is without delays. Run on the RTL, it passes in both domains
+(17,344 changes and 8,672 capture requests for mclk, 17,152 and 8,576 for
+fclk), with no short or malformed phase, no unknown level, no wrong count,
+and settling after 6 edges in func and 4 in shift and capture. Without
+delays each high phase at the root equals that of the pin driving it (417
+of 833 ps on mclk, 357 of 714 ps on fclk, 5 ns of tclk). The testbench does
+not measure latencies. Those in the tables above are counted from the RTL.
+
+Run R4 gave the same result for both controllers cut out of the routed
+netlist, also without delays (Hooghly-MCS runs, record RTL freeze and whole
+sign-off).
+
+The same two cuts were then simulated once with the delays of R4's routed
+layout, at SS, TT and FF, outside the make targets. The timer wrote an SDF
+from the routed database and its extracted SPEF under the func constraints,
+the SDF was reduced to the cells of each cut, and a copy of the testbench
+annotated the controller under test with it. Timing checks were off, because
+the first synchronizer stages are meant to see their input change near an
+edge. Both controllers passed at every corner with the counts above, no
+short or malformed phase, no unknown level and the same settling. In func the
+delay from the pin to the root and the high phase at the root were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - mclk rise / fall (ps)
+     - mclk high phase (ps)
+     - fclk rise / fall (ps)
+     - fclk high phase (ps)
+   * - SS
+     - 77 / 83
+     - 423
+     - 77 / 82
+     - 362
+   * - TT
+     - 54 / 57
+     - 420
+     - 53 / 56
+     - 360
+   * - FF
+     - 42 / 44
+     - 419
+     - 40 / 43
+     - 360
+
+The rise delays agree with the controller delays of R4's clock-tree check
+(77.4, 54.3 and 42.1 ps on mclk, 77.3, 53.4 and 41.3 ps on fclk). The tclk
+path was annotated with func slews at its port, so no shift figure is given
+from this trial. The whole tree below the root was not simulated with
+delays. Its pulse widths rest on the sign-off pulse-width checks, whose
+smallest margin in R4 was 269 ps at SS (func and capture) and 275 ps (shift).
 
 
 Resets
@@ -105,8 +272,8 @@ these rules:
   then clocks every chain,
 * for capture, tclk is stopped low and ``test_scan_en`` lowered, and at least
   16 cycles later one of ``test_capture_mclk`` and ``test_capture_fclk`` is
-  raised, which gives exactly two pulses of that domain's functional clock
-  (launch and capture) from the fourth edge on,
+  raised, which gives one launch and one capture pulse of that domain's
+  functional clock,
 * a capture input stays high for at least 4 cycles and low for at least 4
   cycles, and rises once per pattern, in one domain per pattern,
 * the APB domain is captured by one tclk pulse, since its clock mux selects
@@ -114,10 +281,10 @@ these rules:
 * in test mode the reset pins drive the resets directly, bypassing the
   synchronizers.
 
-A capture edge that comes before the controller has settled in capture mode is
-ignored. A tclk left running across a mode change is tolerated by the
-controller's interlock, but can leave the test gate's latch metastable, so the
-rule above must be kept.
+The timing of the pulses and of each mode change is given in section Clock
+controllers. A tclk left running across a mode change is tolerated by the
+controller's interlock, but can leave the test gate's latch metastable, so
+the first rule must be kept.
 
 
 Mesh
@@ -167,24 +334,75 @@ calibration, if the DRAM needs it, is not issued by this block.
 Physical
 ========
 
-The outline is a rectangle of 2:1 aspect, first estimated at about
-236 x 118 um and fixed by trial synthesis. The pins lie on M5 at the north
-and south edges and on M4 at the west edge, above or below the logic and
-macro pair that uses them. Signals use M1 to M7.
+Outline
+-------
 
-The chip's mesh owns every third M7 track across the whole block. The block
-places no wire or via on those tracks, and its LEF view leaves them free of
-obstruction so that the chip can route over the block on them.
+The core is sized from the frozen netlist so that the standard cells after
+the scan swap and the macros fill 62% of it, at 2:1 aspect on the row and
+site grid. That gives a core of 237.924 x 119.070 um (28,329.6 um2). The die
+adds a margin of 2.16 um on each side, and its width is then rounded up from
+242.244 um to 242.272 um so that both vertical edges lie half an M7 pitch
+outside the first and last M7 track. The extra 0.028 um goes to the east
+margin.
 
-The supply pins are the VDD and VSS straps on M9, which the chip's grid
-connects to from above. The block's static IR-drop limit is 2% per rail,
-measured with the supply fed at points that stand for the chip's grid. The
-chip's own drop to the M9 straps adds to it and must be budgeted at the chip
-level.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-For power and IR analysis each of the 24 SRAM macros is taken as 1.5 mW,
-36 mW per instance. This is an estimate, because the macros have typical
-views only. The power of the standard cells is not yet measured.
+   * - Item
+     - Value
+   * - Die
+     - 242.272 x 123.390 um (29,894 um2)
+   * - Core
+     - 237.924 x 119.070 um, at 2.16 um from the die on the west, south and
+       north, 2.188 um on the east
+   * - Legal orientations
+     - R0 and MY. MX and R180 would turn the DFI edge away from the PHY.
+   * - Placement grid in y
+     - The chip's row grid (0.270 um)
+   * - Placement grid in x
+     - A multiple of 0.192 um (three M7 pitches) from a position at which
+       the block's reserved M7 tracks fall on the chip's mesh tracks
+
+The pins lie on M5 at the north and south edges and on M4 at the west edge,
+above or below the logic and macro pair that uses them. Signals use M1 to
+M7.
+
+Reserved M7 tracks
+------------------
+
+M7 tracks are vertical at x = 0.016 + 0.064 k um in block coordinates, for
+k = 0 to 3785. The chip's mesh owns every third one, and the block reserves
+k = 1, 4, 7, ... 3784, 1,262 tracks in all. It places no wire or via on them,
+and its LEF view leaves them free of obstruction, so the chip can route its
+mesh over the block there. A track k lands on track 3785 - k when the block
+is mirrored about its vertical axis, so an MY copy reserves the same set and
+the same placement grid holds for both orientations.
+
+Supply
+------
+
+The supply pins are the block's M9 straps, 1.6 um wide at a pitch of 10.8 um
+for each rail, VSS from x = 7.16 um and VDD from x = 12.56 um.
+
+The chip's power grid must run horizontal straps over the block on the layer
+above M9, alternating VDD and VSS every 10 um, so that each rail has a strap
+every 20 um (VDD at y = 10, 30, ... 110 um and VSS at y = 20, 40, ... 120 um
+in block coordinates). Each chip strap must join every M9 strap of its own
+rail where it crosses it. The block's static IR-drop limit is 2% per rail
+under that feed. The drop under it has not yet been measured and is taken
+in the next run. The chip's own drop down to the M9 straps adds to the
+block's and must be budgeted at the chip level.
+
+Power
+-----
+
+For power and IR analysis each of the 24 SRAM macros is taken as 1.5 mW, as
+the macros have typical views only. Run R4 measured 76.2 mW on the
+testbench's workload run in func at TT: 36.0 mW in the macros, 24.2 mW in the
+registers, 9.8 mW in the clock tree and 6.2 mW in the other logic. The
+activity came from a simulation without cell delays, so glitch power is left
+out, and the figure is an estimate.
 
 
 Hand-off views
@@ -211,7 +429,7 @@ The Makefile builds these views from the routed database:
    * - SDC
      - Constraints for the func, shift and capture modes
    * - Clock controllers
-     - Timing description of both clock controllers
+     - Timing description in section Clock controllers of these notes
 
 Every view whose timing rests on the macros is an estimate, because the macros
 have typical views only and are derated by 10% at sign-off.

@@ -950,6 +950,12 @@ At placement, with scan flops, clock gates, OCV and uncertainty in, slack must
 be within 5% of the period (-42 ps on mclk, -36 ps on fclk) before the RTL is
 frozen.
 
+The SDC of every mode limits transitions at SS to 100 ps on data nets and
+60 ps on clock paths, and fanout to 32. 100 ps is 14% of the fclk period
+(714 ps) and 12% of mclk's (833 ps). 60 ps on clock paths is 8% of the fclk
+period, and keeps the tree's slew-dependent skew and the spread of the
+registers' clock-to-output delay small.
+
 Hold exceptions in shift mode
 -----------------------------
 

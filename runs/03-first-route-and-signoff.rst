@@ -70,3 +70,7 @@ Causes and fixes:
 Not run on the R3 layout: gatesim, crossings, rtl, power and lvs. The
 figures of the IR drop and of power rest on the macros' typical views and the
 specification's 1.5 mW a macro, so they are estimates.
+
+No report or log of R1 or R3 survives. The figures in this record are as
+first written down, and none of them can be checked against a report. This
+record gives no figure of the project's own clock-tree check for either run.

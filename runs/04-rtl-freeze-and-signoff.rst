@@ -4,10 +4,11 @@ RTL freeze and whole sign-off
 Run R4 rebuilt the layout from the frozen RTL with ``make finish`` and ran the
 whole sign-off in the three modes at SS, TT and FF, with ``signoff run
 signoff/hooghly_mcs.toml --record -j 8 --out build/signoff/full``, on commit
-394c9ea. It took 86 minutes, most of them in the clocks audit. The
-project's own checks ran on the same layout (``make final-checks read-latency
-xcheck clocksim scan-shift handoff``), and a clean checkout passed the CI
-command in 38 minutes.
+394c9ea. The last check ended 5,104 s (85 minutes) after the start, most of
+that in the clocks audit. The project's own checks ran on the same layout
+(``make final-checks read-latency xcheck clocksim scan-shift handoff``), on
+the final DEF whose SHA-256 the sign-off report lists among its inputs, and a
+clean checkout of 394c9ea passed the CI command in 38 minutes.
 
 ::
 
@@ -24,11 +25,22 @@ command in 38 minutes.
     | gate-level runs          | final netlist failing      | 23 of 24 items pass; reset_min fails on the final netlist |
     | global route overflow    | 4 edges over derated capacity | 18 edges over derated capacity (0.2), router DRC 0 |
     | placed cells / SLVT      | 81,256 / 6.0%              | 83,104 / 5.4%                    |
-    | skew, insertion (own, SS)| mclk 51.2, fclk 57.9 ps    | mclk 27.0, fclk 29.2 ps; 281.1 and 276.9 ps (func, capture), 343.8 ps (shift) |
+    | skew, own check          | no surviving report        | worst of 3 modes and 3 corners: mclk 27.0, fclk 29.2 ps (both at SS) |
+    | insertion, own check (SS)| no surviving report        | mclk 281.1, fclk 276.9 ps (func, capture); mclk 335.2, fclk 343.8 ps (shift) |
+    | clock-path slew, own check (SS) | no surviving report | mclk 65.4, fclk 101.5 ps (no clock-path limit in the SDC of R4) |
+    | power, workload at TT    | not run                    | 76.2 mW, 36.0 mW of it in the macros (estimate) |
     | flow WNS at route (estimate) | -                      | mclk +12.5 ps, fclk +11.3 ps     |
+
+The R3 column is copied from the record of R1 and R3 and from the table of
+runs. No report or log of R3 survives, so its figures cannot be checked
+again. A skew of 51.2 ps (mclk) and 57.9 ps (fclk), given here before as
+R3's own clock-tree figures and in the README before R4 as R1's, is in
+neither run's record and is backed by no surviving report, so it has been
+removed.
 
 Report lines of R4::
 
+    PASS  lock         2 of 2 items passed, 0 s
     PASS  placement    4 of 4 items passed, 75 s
     PASS  size         2 of 2 items passed, 80 s
     PASS  structure    7 of 7 items passed, 96 s
@@ -65,9 +77,10 @@ Causes and fixes found on the way, each a commit of its own:
 
 - The port-buffer hook marked every port's net dont_touch, the supply nets
   among them, and global_connect then skipped them without a message. The
-  first trial run of this layout failed the grid check on 174,056 supply pins
-  (fillers, decaps and late buffers) and could not run the IR analysis. The
-  hook now leaves the supply nets alone.
+  trial sign-off run of this layout failed the grid check on 174,060 supply
+  pins (fillers, decaps and late buffers) and could not run the IR analysis,
+  as its report in ``build/signoff/wip`` gives. The hook now leaves the
+  supply nets alone.
 - Hold repair at global routing left one hold buffer driving 19 fF at
   0.43 ns of slew (limit 0.32 ns). The design repair now runs again after
   hold repair, with the guides rewritten.
@@ -93,8 +106,176 @@ Still open, and listed in ``signoff/pending``:
 
 The IR drop and power rest on the macros' typical views and the
 specification's 1.5 mW a macro, so they are estimates. Placed and routed
-figures of the flow are its own estimates; the sign-off figures above come
+figures of the flow are its own estimates. The sign-off figures above come
 from the extracted layout.
+
+IR drop and power
+-----------------
+
+Between R3 and R4 the grid gained M5 straps every 21 mesh periods instead of
+28, and the macro grids were tied to M8. The commit that made this change
+gives the drop as falling from 2.43% to 1.08% on VDD and from 2.83% to 1.16%
+on VSS. No report or log of those figures survives, and no run has
+reproduced them. The first surviving figures of this grid are R4's::
+
+    PASS  drop/VDD: 1.1336 % (at most 2), 7.93 mV at macro_clock_buffer_31 (138.024, 119.07)
+    PASS  drop/VSS: 1.4767 % (at most 2), 10.3 mV at hold12231 (157.896, 118.8)
+          note: static, with ideal supplies: VDD at the 126 points of power.sources; VSS at the 132 points of power.sources
+
+R4 fed both rails at the same heights (y = 10, 30, ... 110 um on every M9
+strap) and left the easternmost VDD strap (x = 239.36 um) unfed. No pattern
+of chip straps gives that feed, so R4's figures hold for it alone. The feed
+has since been changed to the chip's straps, and the drop under that feed is
+first measured in the next run.
+
+The power check measured 76.2 mW on the workload run (func, TT), with
+activity from a run without cell delays, so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - mW
+   * - Macros (1.5 mW each as stated, estimate)
+     - 36.0
+   * - Registers
+     - 24.2
+   * - Clock tree
+     - 9.8
+   * - Other logic
+     - 6.2
+   * - Total
+     - 76.2
+
+The project's own checks
+------------------------
+
+The clock-tree check timed the final layout with its SPEF in each mode at
+each corner, without the OCV derates. Its skew is the spread of the clock
+arrival over every register and macro clock pin of the domain, and its
+insertion delay runs from the block's pin, controller included. Every line
+passed the limits of 380 ps insertion and 60 ps skew. The SDC of R4 set no
+clock-path transition limit, so the slew was reported and not judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - mclk insertion (ps)
+     - mclk skew (ps)
+     - mclk slew (ps)
+     - fclk insertion (ps)
+     - fclk skew (ps)
+     - fclk slew (ps)
+   * - func
+     - SS
+     - 281.1
+     - 27.0
+     - 65.4
+     - 276.9
+     - 29.2
+     - 101.5
+   * - func
+     - TT
+     - 210.2
+     - 25.1
+     - 54.0
+     - 212.8
+     - 26.5
+     - 88.6
+   * - func
+     - FF
+     - 171.8
+     - 24.3
+     - 50.7
+     - 179.1
+     - 26.6
+     - 85.9
+   * - shift (tclk)
+     - SS
+     - 335.2
+     - 27.0
+     - 69.0
+     - 343.8
+     - 29.2
+     - 101.5
+   * - shift (tclk)
+     - TT
+     - 248.7
+     - 25.0
+     - 54.0
+     - 263.3
+     - 26.5
+     - 88.6
+   * - shift (tclk)
+     - FF
+     - 202.1
+     - 24.4
+     - 50.7
+     - 220.5
+     - 26.6
+     - 85.9
+   * - capture
+     - SS
+     - 281.1
+     - 27.0
+     - 65.4
+     - 276.9
+     - 29.2
+     - 101.5
+   * - capture
+     - TT
+     - 210.2
+     - 25.1
+     - 54.0
+     - 212.8
+     - 26.5
+     - 88.6
+   * - capture
+     - FF
+     - 171.8
+     - 24.3
+     - 50.7
+     - 179.1
+     - 26.6
+     - 85.9
+
+At SS the worst slew of both trees exceeds the 60 ps clock-path limit that
+the SDC has carried since R4. The worst fclk slew is at the input of
+macro_clock_buffer_42 in every mode and corner. The sign-off clocks check
+measures slew at the register clock pins only, at TT, and found at most
+42.5 ps there. Report lines at SS::
+
+    PASS  mclk func    SS: 12089 registers and 24 macros on mclk, insertion 281.1 ps (limit 380; 77.4 to the controller output), skew 27.0 ps (limit 60), slew max 65.4 ps (the SDC sets no clock-path limit)
+    PASS  fclk func    SS: 3470 registers and 20 macros on fclk, insertion 276.9 ps (limit 380; 77.3 to the controller output), skew 29.2 ps (limit 60), slew max 101.5 ps (the SDC sets no clock-path limit)
+    PASS  mclk shift   SS: 12089 registers and 24 macros on tclk, insertion 335.2 ps (limit 380; 131.5 to the controller output), skew 27.0 ps (limit 60), slew max 69.0 ps (the SDC sets no clock-path limit)
+    PASS  fclk shift   SS: 3470 registers and 20 macros on tclk, insertion 343.8 ps (limit 380; 144.1 to the controller output), skew 29.2 ps (limit 60), slew max 101.5 ps (the SDC sets no clock-path limit)
+    PASS  mclk capture SS: 12089 registers and 24 macros on mclk, insertion 281.1 ps (limit 380; 77.4 to the controller output), skew 27.0 ps (limit 60), slew max 65.4 ps (the SDC sets no clock-path limit)
+    PASS  fclk capture SS: 3470 registers and 20 macros on fclk, insertion 276.9 ps (limit 380; 77.3 to the controller output), skew 29.2 ps (limit 60), slew max 101.5 ps (the SDC sets no clock-path limit)
+    CLOCK_TREE PASS
+
+The other checks, one line or a few each::
+
+    PASS  SLVT 4523 of 83104 standard cells = 5.4% (limit 25%; 91262 tap, fill and decap cells aside)
+          utilization           64.9% of the core in standard cells and macros, 95.7% with taps, fill and decap
+    2342 shift cycles, 21770 output bits checked, 0 errors, simulation 14 s
+    SCAN_SHIFT PASS
+    READ_LATENCY 4
+    checked 2001 mclk cycles, 236 requests sent, 0 cycles with an unknown output
+    XCHECK PASS
+
+The clock controller simulation ran on the RTL and on each controller cut
+out of the routed netlist, all without delays. The netlist runs gave these
+counts for both cuts (the RTL differs only in 1,090,234 mclk phases)::
+
+    CLOCKSIM PASS mclk: 17344 cases, 1090228 phases, 8672 capture requests, 0 runts, 0 malformed, 0 unknown, 0 count errors, 0 settle errors, settled after 6,4,4 cycles (func,shift,capture)
+                  fclk: 17152 cases, 1181770 phases, 8576 capture requests, 0 runts, 0 malformed, 0 unknown, 0 count errors, 0 settle errors, settled after 6,4,4 cycles (func,shift,capture)
+
+The scan shift simulation passed all 16 chains (15,718 flops) of the final
+netlist, also without delays. The hand-off views of R4 were written, and the
+handoff target only checks that each view is there. None of these checks
+simulates the netlist with routed delays.
 
 RTL freeze
 ----------
@@ -104,3 +285,7 @@ floorplan, from the frozen netlist of 73,010 synthesized cells, is a die of
 242.244 x 123.390 um (29,890.5 um2) and a core of 237.924 x 119.070 um
 (28,329.6 um2). After the freeze every RTL change names its reason in its
 commit.
+
+After R4 the die was widened by 0.028 um to 242.272 um (29,894 um2), so
+that its width lies on the M7 track grid, with the core unchanged and the
+extra width in the east margin. No run has yet been made on that outline.

@@ -7,6 +7,10 @@ of the two first), hold is the worst hold slack where it was measured.
 Placed figures use ideal clocks. The records below the table give the paths
 or report lines, the cause and the fix.
 
+Reports survive for R4 alone: the sign-off report, the logs of the flow and
+the outputs of the project's own checks. The figures of S1 to R3 are as first
+written in their records, and no report remains to check them against.
+
 .. list-table::
    :header-rows: 1
 
