@@ -218,7 +218,8 @@ $(GRT_ODB): $(CTS_ODB) $(FLOW_STAMPS)/grt.hash
 	$(ORFS) do-grt
 	$(call stage_run_time,$(FLOW_BUILD)/grt)
 	cp $(ORFS_LOGS)/5_1_grt.log $(FLOW_BUILD)/grt/grt.log
-	cp $(ORFS_REPORTS)/congestion.rpt $(FLOW_BUILD)/grt/congestion.rpt
+	if [ -f $(ORFS_REPORTS)/congestion.rpt ]; then cp $(ORFS_REPORTS)/congestion.rpt $(FLOW_BUILD)/grt/congestion.rpt; \
+	  else echo "global routing ended with no congestion marker" > $(FLOW_BUILD)/grt/congestion.rpt; fi
 	cp $(ORFS_RESULTS)/route.guide $(FLOW_BUILD)/grt/route.guide
 	cp $(ORFS_RESULTS)/5_1_grt.sdc $(FLOW_BUILD)/grt/hooghly_mcs.sdc
 	cp $(ORFS_RESULTS)/5_1_grt.odb $@
