@@ -258,14 +258,15 @@ specification, section Model checking.
    * - L-6
      - A drain that ended while the next one would start at once left one
        cycle with no write eligible, and the workload run measured 4.005 mclk
-       cycles a line against 4.0.
+       cycles a line against 4.0 (no report of that run survives).
      - Medium
      - Such a drain carries on with its count cleared. After the write
        limit, waiting reads still get their turn first.
      - Bench run workload (``bench_mclk_per_line``)
    * - L-7
      - Static IR drop was 2.44% on VDD and 2.63% on VSS against 2%, with the
-       block fed only where the chip's straps cross its M9 straps.
+       block fed only where the chip's straps cross its M9 straps (no
+       report of that run survives).
      - Medium
      - M5 straps every 21 rail periods, and the macro grids tied to M8.
      - Sign-off ir
@@ -303,7 +304,7 @@ specification, section Model checking.
      - Sign-off mutants (every run with no mutant on), bench run hazards
    * - L-12
      - The port-buffer hook marked the supply nets dont_touch, so the filler,
-       decap and late buffer cells were left off the supplies (174,056 pins).
+       decap and late buffer cells were left off the supplies (174,060 pins).
      - High
      - The hook leaves the supply nets alone.
      - Sign-off grid and ir

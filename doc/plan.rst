@@ -527,25 +527,9 @@ within 10 functional cycles of power-up, since every flop is a function of the
 synchronized inputs. The clock controller simulation measures 6 cycles in func
 mode and 4 in shift and capture mode.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Input change
-     - Result, in functional cycles from the change
-   * - ``test_mode`` rises (func to shift)
-     - Last functional pulse at the second edge, test gate open after the
-       fourth edge
-   * - ``test_mode`` falls (shift to func)
-     - Test gate closed after the second edge, first functional pulse at the
-       sixth edge, later by the rest of a tclk high phase if tclk runs
-   * - ``test_scan_en`` falls (shift to capture)
-     - Capture requests accepted from the fifth edge
-   * - ``test_capture_*`` rises
-     - Launch pulse at the fourth edge, capture pulse one period later
-
-Each latency is one cycle longer when the first synchronizer stage resolves
-late.
+The latency of each change of ``test_mode``, ``test_scan_en`` and the capture
+requests, counted in functional edges, is given in Hooghly-MCS integration
+notes, section Clock controllers.
 
 The APB domain has a static clock mux (``u_pclk_mux``, an AO22x2_ASAP7_75t_R
 with its select inverter) that selects tclk whenever ``test_mode`` is high.
@@ -882,8 +866,9 @@ Reserved M7 tracks
 ------------------
 
 The chip's mesh crosses over the controllers and takes every third M7 track
-across the whole block. M7 is vertical with a 64 nm pitch, so about 1,230 of
-the 3,690 tracks of a 236 um block are reserved. The flow covers them with
+across the whole block. M7 is vertical with a 64 nm pitch, so 1,262 of the
+3,786 tracks of the 242.272 um die are reserved (tracks 1, 4, 7 and so on, a
+set that a mirrored copy shares). The flow covers them with
 routing obstructions before global routing, so the router sees two thirds of
 M7 and never uses a reserved track.
 
@@ -1049,7 +1034,7 @@ flop with a load enable.
 48, to come nearest to 85,000 placed cells. The whole design gave 90,195
 synthesized cells at 40 and 69,753 at 24 (Hooghly-MCS runs, record First
 synthesis and the queue depth), so ``QUEUE_DEPTH`` is 24. The first routed
-layouts at 24 held 78,904 and 81,256 placed cells, which confirms it. Peak
+layout of run R4 held 83,104 placed cells, which confirms it. Peak
 throughput does not depend on the depth, which sets only the reordering
 window.
 
