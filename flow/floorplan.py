@@ -127,10 +127,10 @@ core_height = snap(math.sqrt(core_area / ASPECT), 0, row_height, +1)
 core_width = snap(core_area / core_height, 0, 2 * site_width, +1)
 core = (CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + core_width, CORE_MARGIN + core_height)
 
-# The die width is rounded up so that the east edge lies half a pitch past a
-# mesh track, as the west edge does, and the reserved phase is chosen so that
-# a mirrored copy reserves the same tracks. The extra width goes to the east
-# margin.
+# The die width is rounded up so that the east edge lies as far past the last
+# mesh track as the west edge lies before the first, and the reserved phase is
+# chosen so that a mirrored copy reserves the same tracks. The extra width
+# goes to the east margin.
 mesh = tracks[args.mesh[0]]
 mesh_period = int(args.mesh[1])
 mesh_pitches = math.ceil((core[2] + CORE_MARGIN - 2 * mesh["-x_offset"]) / mesh["-x_pitch"] - 1e-9)

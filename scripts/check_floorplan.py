@@ -370,13 +370,13 @@ def main():
          f"{len(covered)} of {len(reserved)} reserved {mesh.getName()} tracks (every {period}, phase {phase}) "
          f"under full-height obstructions, of {len(grid)} tracks")
 
-    # a mirrored copy (MY) must put the same tracks on the mesh, so the die
-    # edges sit half a pitch outside the first and last track and the
-    # reserved set maps onto itself
+    # a mirrored copy (MY) must put the same tracks on the mesh, so the east
+    # edge lies as far past the last track as the west edge lies before the
+    # first, and the reserved set maps onto itself
     pitch = grid[1] - grid[0] if len(grid) > 1 else 0
     edge_gaps = (grid[0] - die.xMin(), die.xMax() - grid[-1]) if grid else (None, None)
     regular = pitch > 0 and all(b - a == pitch for a, b in zip(grid, grid[1:]))
-    item("die on the mesh grid", regular and edge_gaps[0] == edge_gaps[1] and 2 * edge_gaps[0] == pitch,
+    item("die on the mesh grid", regular and edge_gaps[0] == edge_gaps[1],
          f"die {um(die.dx()):.3f} um wide, {len(grid)} {mesh.getName()} tracks at {um(pitch) if pitch else 0:.3f} um, "
          f"{um(edge_gaps[0]) if grid else 0:.3f} and {um(edge_gaps[1]) if grid else 0:.3f} um from the west and east edges")
     mirrored = {die.xMin() + die.xMax() - x for x in reserved}
