@@ -55,6 +55,10 @@ export POST_PDN_TCL = $(FLOW_DIR)/post_grid.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
+# Repairs aim 10% inside the transition and load limits, since the routed
+# wires come out a little longer than the estimates.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_global_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/setup_dont_use.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl

@@ -123,6 +123,14 @@ proc new_buffer { name input output x y } {
   return $buffer
 }
 
+proc port_location { bterm } {
+  lassign [$bterm getFirstPinLocation] found x y
+  if { !$found } {
+    utl::error FLW 924 "[$bterm getName] has no pin"
+  }
+  return [list $x $y]
+}
+
 proc centre { insts } {
   set sum_x 0
   set sum_y 0
@@ -229,8 +237,10 @@ dict for {clock count} $shares {
     }
     puts $record "end"
 
+    # The port net is kept as it is from here on, so its buffer stands at the
+    # pin and the long wire from the chain's end stays open to repair.
     set port_net [free_output_port $scan_out]
-    lassign [centre [lrange $chain end end]] x y
+    lassign [port_location $scan_out] x y
     new_buffer "scan_out_buffer_$chain_index" $previous $port_net $x $y
 
     # scan enable leaves, each on a run of neighbouring flops
@@ -268,7 +278,10 @@ while { [llength $loads] > 1 } {
   }
   set loads $drivers
 }
-[[lindex $loads 0] findITerm A] connect $scan_enable
+set root_net [new_net "scan_enable_root"]
+[[lindex $loads 0] findITerm A] connect $root_net
+lassign [port_location [$block findBTerm test_scan_en]] x y
+new_buffer "scan_enable_port_buffer" $scan_enable $root_net $x $y
 
 # the tie that held SI and SE is unused now
 foreach iterm [$tie_net getITerms] {
