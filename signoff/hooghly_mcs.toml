@@ -222,3 +222,10 @@ patch = "tests/faults/three_pulse_capture.patch"
 command = "make --no-print-directory clocksim"
 says = "CLOCKSIM FAIL"
 
+[[rebuilt]]
+committed = "handoff/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "build/handoff/*.lib"
