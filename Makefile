@@ -28,7 +28,9 @@ help:
 	@echo "make clocksim   clock controller simulation"
 	@echo "make xcheck     four-state check of the control outputs after reset"
 	@echo "make model      Murphi models (outside CI)"
-	@echo "make handoff    GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode"
+	@echo "make handoff    GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC per mode"
+	@echo "make pictures   layout and clock tree pictures"
+	@echo "make scan-capture   tester sequence of scan capture in each fast domain"
 	@echo "make signoff    every result from a clean checkout, the sign-off command and the project's own checks"
 
 test: ci
@@ -84,9 +86,9 @@ ci:
 
 # every result from a clean checkout, then the sign-off command and the
 # project's own checks; a failure of any of them is the next work
-SIGNOFF_OWN_CHECKS := handoff final-checks read-latency xcheck clocksim
+SIGNOFF_OWN_CHECKS := handoff final-checks read-latency xcheck clocksim scan-capture
 # each of these passes only when its check fails on a bad input
-SIGNOFF_DEMOS := final-check-demos xcheck-inject floorplan-check-demo
+SIGNOFF_DEMOS := final-check-demos xcheck-inject floorplan-check-demo scan-capture-demos
 
 signoff: finish
 	status=0; \
