@@ -60,13 +60,13 @@ Clocks and resets
      - 1
      - in
      - async
-     - south
+     - west
      - Reset of the mclk domain and of the traffic path, active low
    * - ``fclk_rst_n``
      - 1
      - in
      - async
-     - north
+     - west
      - Reset of the fclk domain and of the traffic path, active low
    * - ``pclk_rst_n``
      - 1
