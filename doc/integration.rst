@@ -4,9 +4,350 @@ Hooghly-MCS integration notes
 
 Hooghly-MCS is placed 24 times on the chip, once for each DDR5 subchannel. Each
 instance is one hard block with its DFI pins on the south edge facing the PHY,
-its mesh pins on the north edge and its APB and test pins on the west edge.
-These notes give what the chip must provide to it and what it takes from the
-chip. The ports and protocols are specified in Hooghly-MCS interface.
+its mesh pins on the north edge, and its APB, test and reset pins on the west
+edge. The ports and protocols are specified in Hooghly-MCS interface. The
+closing layout is run R5, and every figure below names the run that made it.
+
+
+Pins
+====
+
+The pins of R5 are listed in its hand-off figures, which ``make handoff``
+writes from the final layout. Every signal pin is a rectangle 0.024 um wide
+and 0.084 um deep at the die edge. Positions are pin centres in block
+coordinates, x along the north and south edges and y along the west edge.
+
+A budget gives the clock against which the port is timed and the largest
+input or output delay in ps that the chip may use. The smallest delay is 0
+everywhere. The delays count from the reference register of section Boundary
+timing. The derivation of the budgets is given in Hooghly-MCS specification,
+section Timing budgets.
+
+.. list-table:: Pin groups of R5
+   :header-rows: 1
+   :widths: 24 8 7 7 20 12 11 11
+
+   * - Group
+     - Side
+     - Layer
+     - Pins
+     - Position (um)
+     - func
+     - shift
+     - capture
+   * - Mesh
+     - north
+     - M5
+     - 717
+     - 56.076 to 230.796
+     - fclk 360
+     - tclk 4,500
+     - fclk 360
+   * - ``fclk``
+     - north
+     - M5
+     - 1
+     - 55.980
+     - clock
+     - clock
+     - clock
+   * - DFI
+     - south
+     - M5
+     - 356
+     - 57.996 to 227.724
+     - mclk 330
+     - tclk 4,500
+     - mclk 330
+   * - ``mclk``
+     - south
+     - M5
+     - 1
+     - 61.452
+     - clock
+     - clock
+     - clock
+   * - APB
+     - west
+     - M4
+     - 88
+     - 49.932 to 66.636
+     - pclk 4,500
+     - tclk 4,500
+     - tclk 4,500
+   * - ``pclk``
+     - west
+     - M4
+     - 1
+     - 49.740
+     - clock
+     -
+     -
+   * - ``test_scan_in``, ``test_scan_out``
+     - west
+     - M4
+     - 32
+     - 66.828 to 72.780
+     -
+     - tclk 4,500
+     -
+   * - ``test_scan_en``, ``test_mode``, ``test_capture_mclk``,
+       ``test_capture_fclk``
+     - west
+     - M4
+     - 4
+     - 72.972 to 73.548
+     -
+     -
+     -
+   * - ``tclk``
+     - west
+     - M4
+     - 1
+     - 73.740
+     -
+     - clock
+     - clock
+   * - Resets
+     - west
+     - M4
+     - 3
+     - 49.356 to 73.932
+     -
+     -
+     -
+   * - ``VSS``, ``VDD``
+     - top
+     - M9
+     - 2
+     - straps (section Supply)
+     -
+     -
+     -
+
+The resets and the capture requests are asynchronous and are synchronized
+inside the block. ``test_mode`` is static, and ``test_scan_en`` changes only
+while tclk is stopped (section Test), so neither has a budget.
+
+.. list-table:: North edge of R5, M5
+   :header-rows: 1
+   :widths: 34 12 10 44
+
+   * - Bus
+     - Direction
+     - Pins
+     - x (um)
+   * - ``fclk``
+     - in
+     - 1
+     - 55.980
+   * - ``mesh_link_up``
+     - out
+     - 1
+     - 56.076
+   * - ``mesh_req_addr``
+     - in
+     - 48
+     - 56.172 to 60.684
+   * - ``mesh_req_rd_credit``
+     - out
+     - 1
+     - 60.780
+   * - ``mesh_req_tag``
+     - in
+     - 10
+     - 60.876 to 61.740
+   * - ``mesh_req_valid``
+     - in
+     - 1
+     - 61.836
+   * - ``mesh_req_wr_credit``
+     - out
+     - 1
+     - 61.932
+   * - ``mesh_req_write``
+     - in
+     - 1
+     - 62.028
+   * - ``mesh_rret_credit``
+     - in
+     - 1
+     - 62.124
+   * - ``mesh_rret_tag``
+     - out
+     - 10
+     - 62.220 to 63.084
+   * - ``mesh_rret_valid``
+     - out
+     - 1
+     - 63.180
+   * - ``mesh_wdata_credit``
+     - out
+     - 1
+     - 63.276
+   * - ``mesh_wdata_valid``
+     - in
+     - 1
+     - 63.372
+   * - ``mesh_rret_data``
+     - out
+     - 320
+     - 95.724 to 224.652
+   * - ``mesh_wdata_data``
+     - in
+     - 320
+     - 101.868 to 230.796
+
+.. list-table:: South edge of R5, M5
+   :header-rows: 1
+   :widths: 34 12 10 44
+
+   * - Bus
+     - Direction
+     - Pins
+     - x (um)
+   * - ``dfi_address_p0``
+     - out
+     - 14
+     - 57.996 to 59.244
+   * - ``dfi_address_p1``
+     - out
+     - 14
+     - 59.340 to 60.588
+   * - ``dfi_cs_n_p0``
+     - out
+     - 2
+     - 60.684 to 60.780
+   * - ``dfi_cs_n_p1``
+     - out
+     - 2
+     - 60.876 to 60.972
+   * - ``dfi_init_complete``
+     - in
+     - 1
+     - 61.068
+   * - ``dfi_rddata_en``
+     - out
+     - 1
+     - 61.164
+   * - ``dfi_rddata_valid``
+     - in
+     - 1
+     - 61.260
+   * - ``dfi_wrdata_en``
+     - out
+     - 1
+     - 61.356
+   * - ``mclk``
+     - in
+     - 1
+     - 61.452
+   * - ``dfi_rddata``
+     - in
+     - 160
+     - 98.796 to 224.652
+   * - ``dfi_wrdata``
+     - out
+     - 160
+     - 101.868 to 227.724
+
+.. list-table:: West edge of R5, M4
+   :header-rows: 1
+   :widths: 34 12 10 44
+
+   * - Bus
+     - Direction
+     - Pins
+     - y (um)
+   * - ``mclk_rst_n``
+     - in
+     - 1
+     - 49.356
+   * - ``pclk_rst_n``
+     - in
+     - 1
+     - 49.548
+   * - ``pclk``
+     - in
+     - 1
+     - 49.740
+   * - ``apb_pwrite``
+     - in
+     - 1
+     - 49.932
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - 50.124 to 56.076
+   * - ``apb_pstrb``
+     - in
+     - 4
+     - 56.268 to 56.844
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - 57.036
+   * - ``apb_psel``
+     - in
+     - 1
+     - 57.228
+   * - ``apb_pready``
+     - out
+     - 1
+     - 57.420
+   * - ``apb_prdata``
+     - out
+     - 32
+     - 57.612 to 63.564
+   * - ``apb_pprot``
+     - in
+     - 3
+     - 63.756 to 64.140
+   * - ``apb_penable``
+     - in
+     - 1
+     - 64.332
+   * - ``apb_paddr``
+     - in
+     - 12
+     - 64.524 to 66.636
+   * - ``test_scan_out``
+     - out
+     - 16
+     - 66.828 to 69.708
+   * - ``test_scan_in``
+     - in
+     - 16
+     - 69.900 to 72.780
+   * - ``test_scan_en``
+     - in
+     - 1
+     - 72.972
+   * - ``test_mode``
+     - in
+     - 1
+     - 73.164
+   * - ``test_capture_mclk``
+     - in
+     - 1
+     - 73.356
+   * - ``test_capture_fclk``
+     - in
+     - 1
+     - 73.548
+   * - ``tclk``
+     - in
+     - 1
+     - 73.740
+   * - ``fclk_rst_n``
+     - in
+     - 1
+     - 73.932
+
+The pin of each bit is given in the abstract (section Hand-off views). The
+mesh and DFI data buses interleave over the buffer macro pairs, the pins of
+bit positions 32p to 32p + 31 lying over or under pair p (Hooghly-MCS
+specification, section Pins).
 
 
 Clocks
@@ -46,6 +387,162 @@ The three functional clocks are asynchronous to one another and to tclk. mclk
 and fclk must keep running in test mode, because the clock controllers that
 gate the capture pulses run on them. Each controller sits next to its clock
 pin.
+
+Clock insertion
+---------------
+
+The insertion delay from each clock pin to the registers of R5 was taken by
+the timer on the routed layout, in one run for each mode and corner, and is
+listed in R5's hand-off figures. Early and late are derated, and the mean
+lies midway between them. The mean is the arrival that the port budgets
+count from (section Boundary timing), and the chip balances its own clock
+tree against it.
+
+.. list-table:: Insertion delay of R5, early / mean / late (ps)
+   :header-rows: 1
+   :widths: 10 8 10 24 24 24
+
+   * - Mode
+     - Clock
+     - Registers
+     - SS
+     - TT
+     - FF
+   * - func
+     - mclk
+     - 12,119
+     - 223.8 / 252.4 / 287.6
+     - 167.2 / 188.4 / 213.9
+     - 135.6 / 152.9 / 173.5
+   * - func
+     - fclk
+     - 3,496
+     - 217.7 / 242.5 / 285.6
+     - 163.5 / 181.8 / 212.7
+     - 133.0 / 148.1 / 172.2
+   * - func
+     - pclk
+     - 272
+     - 108.9 / 121.1 / 133.3
+     - 80.8 / 90.3 / 99.8
+     - 65.2 / 73.4 / 81.5
+   * - shift
+     - tclk
+     - 15,855
+     - 311.8 / 344.8 / 392.4
+     - 230.5 / 256.1 / 289.4
+     - 182.7 / 206.5 / 231.5
+   * - shift
+     - mclk
+     - 12,119
+     - 245.5 / 262.5 / 279.7
+     - 181.4 / 193.7 / 206.1
+     - 143.6 / 153.2 / 162.8
+   * - shift
+     - fclk
+     - 3,496
+     - 236.7 / 252.4 / 268.2
+     - 175.2 / 186.7 / 198.2
+     - 138.6 / 147.6 / 156.5
+   * - capture
+     - mclk
+     - 12,119
+     - 223.8 / 252.4 / 287.6
+     - 167.2 / 188.4 / 213.9
+     - 135.6 / 152.9 / 173.5
+   * - capture
+     - fclk
+     - 3,496
+     - 217.7 / 242.5 / 285.6
+     - 163.5 / 181.8 / 212.7
+     - 133.0 / 148.1 / 172.2
+   * - capture
+     - tclk
+     - 15,855
+     - 314.0 / 339.8 / 365.6
+     - 230.5 / 249.7 / 268.9
+     - 182.7 / 198.1 / 213.5
+
+tclk reaches no register in func, and pclk none in shift and capture, because
+the APB clock mux selects tclk whenever ``test_mode`` is high. In shift the
+controllers pass no functional edge to the trees (section Clock controllers),
+so tclk alone is balanced there, and the mclk and fclk rows of shift are
+given as the timer reports them. In capture tclk clocks only the APB domain.
+
+Boundary timing
+---------------
+
+Each port delay counts from the clock pin of a reference register, the
+register of the port's clock whose arrival lies nearest the mean insertion.
+The timer picked these registers on R5's routed layout, and the constraints
+of each mode in the hand-off views name them:
+
+.. list-table:: Boundary timing of R5
+   :header-rows: 1
+   :widths: 10 16 8 12 22 32
+
+   * - Mode
+     - Interface
+     - Clock
+     - Delay min / max (ps)
+     - Mean arrival SS / TT / FF (ps)
+     - Reference register
+   * - func
+     - APB
+     - pclk
+     - 0 / 4,500
+     - 121.1 / 90.3 / 73.4
+     - ``u_apb_registers.read_data_q[22]$_SDFF_PP0_``
+   * - func
+     - DFI
+     - mclk
+     - 0 / 330
+     - 252.4 / 188.4 / 152.9
+     - ``u_command_path.u_row_predictor.keep_open[43]$_DFFE_PP_``
+   * - func
+     - Mesh
+     - fclk
+     - 0 / 360
+     - 242.5 / 181.8 / 148.1
+     - ``u_request_ingress.free_slot_q[49][1]$_DFFE_PP_``
+   * - shift
+     - APB, DFI, mesh and scan ports
+     - tclk
+     - 0 / 4,500
+     - 344.8 / 256.1 / 206.5
+     - ``u_command_path.u_read_queue.u_core.line[3][22]$_DFFE_PP_``
+   * - capture
+     - APB
+     - tclk
+     - 0 / 4,500
+     - 339.8 / 249.7 / 198.1
+     - ``u_apb_registers.read_data_q[22]$_SDFF_PP0_``
+   * - capture
+     - DFI
+     - mclk
+     - 0 / 330
+     - 252.4 / 188.4 / 152.9
+     - ``u_command_path.u_row_predictor.keep_open[43]$_DFFE_PP_``
+   * - capture
+     - Mesh
+     - fclk
+     - 0 / 360
+     - 242.5 / 181.8 / 148.1
+     - ``u_request_ingress.free_slot_q[49][1]$_DFFE_PP_``
+
+Inputs and outputs of an interface share the same delays and reference.
+
+Seen from the block's clock pin, every budget is later by the insertion to
+the reference register, which is about the mean of its mode and corner. In
+func at SS, for example, data launched by an fclk edge must reach a mesh input
+no sooner than 242.5 ps and no later than 602.5 ps (242.5 + 360) after that
+edge at the fclk pin. A DFI output launched by an mclk edge changes no sooner
+than 252.4 ps after that edge at the mclk pin, and is valid by 730.4 ps
+(252.4 + 833 - 330, less 25 ps of clock uncertainty). The chip keeps to the
+budgets when it clocks its own registers on each interface at the reference
+register's arrival, that is when it balances its tree to the mean insertion
+at the block's clock pin. Any offset between the two comes out of the chip's
+budget.
 
 Clock controllers
 -----------------
@@ -219,9 +716,12 @@ smallest margin in R4 was 269 ps at SS (func and capture) and 275 ps (shift).
 Resets
 ======
 
-Each reset pin is asynchronous and active low, and is synchronized inside the
-block on every clock that it reaches. The clocks must run while a reset is
-low, because the synchronizers assert and release on their clock edges.
+The three reset pins are asynchronous and active low (Hooghly-MCS interface,
+section Clocks and resets). Each is synchronized inside the block on every
+clock that it reaches, and the synchronizers assert and release on clock
+edges, so the clocks must run while a reset is low. What each reset clears is
+given in Hooghly-MCS specification, section Each reset alone, and the
+derivation of the minimum low times in section Minimum lengths.
 
 .. list-table::
    :header-rows: 1
@@ -236,55 +736,34 @@ low, because the synchronizers assert and release on their clock edges.
    * - ``pclk_rst_n``
      - 4 pclk cycles (40 ns)
 
-What each reset clears is given in Hooghly-MCS specification, section Resets.
+At power-up the clocks are started with all three pins low. Each pin is held
+low for at least its minimum time, counted from 10 mclk cycles after the
+clocks start, when the clock controllers have settled. ``pclk_rst_n`` must be
+asserted no later than ``mclk_rst_n`` is released, because the mclk side of
+the APPLY handshake has no reset (Hooghly-MCS specification, section APB reset
+and APPLY). The pins can then be released in any order.
 
-At power-up all three pins are held low with the clocks running, for at least
-their minimum times counted from 10 functional cycles after the clocks start,
-when the clock controllers have settled. ``pclk_rst_n`` must be asserted no
-later than ``mclk_rst_n`` is released. The pins can be released in any
-order. The resets may overlap in any way, and each can also be asserted alone
-during operation. A reset of mclk or fclk drops every request that the block
-holds, so the chip must treat it as a loss of the link (see Mesh below).
-
-After the later of ``mclk_rst_n`` and ``fclk_rst_n`` is released, the block
-waits out its guard time and for ``dfi_init_complete`` before it raises
-``mesh_link_up``. The block works with the reset values of its settings. If
-software programs other values, it writes the registers and then CTRL.APPLY,
-and waits until CTRL.APPLY reads 0. An mclk reset returns the block to the
-reset values, so software must write CTRL.APPLY again after one. The rules
-for changing settings during traffic are given in Hooghly-MCS interface,
-section Programming rules.
+During operation the resets may overlap in any way, and each can be asserted
+alone. A reset of mclk or fclk drops every request that the block holds, so
+the chip must treat it as a loss of the link (see Mesh below). After the later
+of ``mclk_rst_n`` and ``fclk_rst_n`` is released, the block waits out its
+guard time and for ``dfi_init_complete`` before it raises ``mesh_link_up``,
+with the timing given in Hooghly-MCS interface, section Link state.
 
 
-Test
-====
+Registers
+=========
 
-The block has three modes: functional, scan shift on tclk through every
-domain, and at-speed capture of one fast domain per pattern. The 16 scan
-chains each lie within one clock domain, so no lockup latch is needed.
+The APB port is an APB4 slave on pclk without wait states. Its transfers are
+described in Hooghly-MCS interface, section Transfers, and its registers,
+offsets and reset values in section Register map.
 
-Counted in cycles of the domain's functional clock, the tester must keep
-these rules:
-
-* tclk is held low from every change of ``test_mode`` or ``test_scan_en``
-  until 16 cycles after it,
-* shift is entered with ``test_mode`` and ``test_scan_en`` high, and tclk
-  then clocks every chain,
-* for capture, tclk is stopped low and ``test_scan_en`` lowered, and at least
-  16 cycles later one of ``test_capture_mclk`` and ``test_capture_fclk`` is
-  raised, which gives one launch and one capture pulse of that domain's
-  functional clock,
-* a capture input stays high for at least 4 cycles and low for at least 4
-  cycles, and rises once per pattern, in one domain per pattern,
-* the APB domain is captured by one tclk pulse, since its clock mux selects
-  tclk whenever ``test_mode`` is high,
-* in test mode the reset pins drive the resets directly, bypassing the
-  synchronizers.
-
-The timing of the pulses and of each mode change is given in section Clock
-controllers. A tclk left running across a mode change is tolerated by the
-controller's interlock, but can leave the test gate's latch metastable, so
-the first rule must be kept.
+The block works with the reset values of its settings. If software programs
+other values, it writes the registers and then CTRL.APPLY, and waits until
+CTRL.APPLY reads 0 (Hooghly-MCS interface, section APPLY). The settings that
+may be changed during traffic are given in section Programming rules of the
+same document. An mclk reset returns the block to the reset values while the
+APB registers keep theirs, so software must write CTRL.APPLY again after one.
 
 
 Mesh
@@ -341,9 +820,9 @@ The core is sized from the frozen netlist so that the standard cells after
 the scan swap and the macros fill 62% of it, at 2:1 aspect on the row and
 site grid. That gives a core of 237.924 x 119.070 um (28,329.6 um2). The die
 adds a margin of 2.16 um on each side, and its width is then rounded up from
-242.244 um to 242.272 um so that both vertical edges lie half an M7 pitch
-outside the first and last M7 track. The extra 0.028 um goes to the east
-margin.
+242.244 um to 242.272 um, the next width at which the east edge lies as far
+past the last M7 track (0.016 um) as the west edge lies before the first. The
+extra 0.028 um goes to the east margin. R5 was built on this outline.
 
 .. list-table::
    :header-rows: 1
@@ -368,6 +847,11 @@ The pins lie on M5 at the north and south edges and on M4 at the west edge,
 above or below the logic and macro pair that uses them. Signals use M1 to
 M7.
 
+.. figure:: images/layout_large.png
+   :alt: layout of run R5 with the predictor, read-buffer and write-buffer macros and the pin groups
+
+   Final layout of run R5 with its macros and pin groups.
+
 Reserved M7 tracks
 ------------------
 
@@ -377,18 +861,217 @@ k = 1, 4, 7, ... 3784, 1,262 tracks in all. It places no wire or via on them,
 and its LEF view leaves them free of obstruction, so the chip can route its
 mesh over the block there. A track k lands on track 3785 - k when the block
 is mirrored about its vertical axis, so an MY copy reserves the same set and
-the same placement grid holds for both orientations.
+the same placement grid holds for both orientations. In R5 the abstract opens
+the 1,262 tracks, and all 7,081 M7 shapes of the block lie between them.
+
+Macros
+------
+
+The block contains 24 macros, four fakeram7_256x32 (8.36 x 42 um) for the row
+predictor and twenty fakeregfile_64x64 (8.36 x 28 um) for the read and write
+buffers. The table gives their places in R5 from its hand-off figures, in
+block coordinates of an R0 copy. The keep-out columns give the clear distance
+from each side of the macro to the nearest standard-cell row, macro or core
+edge (0 where the macro abuts another macro or the core edge).
+
+.. list-table:: Macros of R5
+   :header-rows: 1
+   :widths: 38 8 9 9 9 9 18
+
+   * - Instance
+     - Orient
+     - x0 (um)
+     - y0 (um)
+     - x1 (um)
+     - y1 (um)
+     - Keep-out W / E / S / N (um)
+   * - ``u_command_path.u_row_predictor.g_sram[0].u_sram.u_macro``
+     - MY
+     - 2.16
+     - 79.2
+     - 10.52
+     - 121.2
+     - 0 core / 1.09 row / 1.17 row / 0.03 core
+   * - ``u_command_path.u_row_predictor.g_sram[1].u_sram.u_macro``
+     - R0
+     - 24.52
+     - 79.2
+     - 32.88
+     - 121.2
+     - 1.084 row / 1.086 row / 1.17 row / 0.03 core
+   * - ``u_command_path.u_row_predictor.g_sram[2].u_sram.u_macro``
+     - MY
+     - 2.16
+     - 2.16
+     - 10.52
+     - 44.16
+     - 0 core / 1.09 row / 0 core / 1.2 row
+   * - ``u_command_path.u_row_predictor.g_sram[3].u_sram.u_macro``
+     - R0
+     - 24.52
+     - 2.16
+     - 32.88
+     - 44.16
+     - 1.084 row / 1.086 row / 0 core / 1.2 row
+   * - ``u_read_buffer.g_macro[0].u_regfile.u_macro``
+     - MY
+     - 86.484
+     - 2.16
+     - 94.844
+     - 30.16
+     - 1.11 row / 1.114 row / 0 core / 1.16 row
+   * - ``u_read_buffer.g_macro[1].u_regfile.u_macro``
+     - R0
+     - 108.844
+     - 2.16
+     - 117.204
+     - 30.16
+     - 1.114 row / 0 macro / 0 core / 1.16 row
+   * - ``u_read_buffer.g_macro[2].u_regfile.u_macro``
+     - MY
+     - 117.204
+     - 2.16
+     - 125.564
+     - 30.16
+     - 0 macro / 1.12 row / 0 core / 1.16 row
+   * - ``u_read_buffer.g_macro[3].u_regfile.u_macro``
+     - R0
+     - 139.564
+     - 2.16
+     - 147.924
+     - 30.16
+     - 1.108 row / 0 macro / 0 core / 1.16 row
+   * - ``u_read_buffer.g_macro[4].u_regfile.u_macro``
+     - MY
+     - 147.924
+     - 2.16
+     - 156.284
+     - 30.16
+     - 0 macro / 1.126 row / 0 core / 1.16 row
+   * - ``u_read_buffer.g_macro[5].u_regfile.u_macro``
+     - R0
+     - 170.284
+     - 2.16
+     - 178.644
+     - 30.16
+     - 1.102 row / 0 macro / 0 core / 1.16 row
+   * - ``u_read_buffer.g_macro[6].u_regfile.u_macro``
+     - MY
+     - 178.644
+     - 2.16
+     - 187.004
+     - 30.16
+     - 0 macro / 1.132 row / 0 core / 1.16 row
+   * - ``u_read_buffer.g_macro[7].u_regfile.u_macro``
+     - R0
+     - 201.004
+     - 2.16
+     - 209.364
+     - 30.16
+     - 1.096 row / 0 macro / 0 core / 1.16 row
+   * - ``u_read_buffer.g_macro[8].u_regfile.u_macro``
+     - MY
+     - 209.364
+     - 2.16
+     - 217.724
+     - 30.16
+     - 0 macro / 1.084 row / 0 core / 1.16 row
+   * - ``u_read_buffer.g_macro[9].u_regfile.u_macro``
+     - R0
+     - 231.724
+     - 2.16
+     - 240.084
+     - 30.16
+     - 1.09 row / 0 core / 0 core / 1.16 row
+   * - ``u_write_buffer.g_macro[0].u_regfile.u_macro``
+     - MY
+     - 86.484
+     - 93.216
+     - 94.844
+     - 121.216
+     - 1.11 row / 1.114 row / 1.146 row / 0.014 core
+   * - ``u_write_buffer.g_macro[1].u_regfile.u_macro``
+     - R0
+     - 108.844
+     - 93.216
+     - 117.204
+     - 121.216
+     - 1.114 row / 0 macro / 1.146 row / 0.014 core
+   * - ``u_write_buffer.g_macro[2].u_regfile.u_macro``
+     - MY
+     - 117.204
+     - 93.216
+     - 125.564
+     - 121.216
+     - 0 macro / 1.12 row / 1.146 row / 0.014 core
+   * - ``u_write_buffer.g_macro[3].u_regfile.u_macro``
+     - R0
+     - 139.564
+     - 93.216
+     - 147.924
+     - 121.216
+     - 1.108 row / 0 macro / 1.146 row / 0.014 core
+   * - ``u_write_buffer.g_macro[4].u_regfile.u_macro``
+     - MY
+     - 147.924
+     - 93.216
+     - 156.284
+     - 121.216
+     - 0 macro / 1.126 row / 1.146 row / 0.014 core
+   * - ``u_write_buffer.g_macro[5].u_regfile.u_macro``
+     - R0
+     - 170.284
+     - 93.216
+     - 178.644
+     - 121.216
+     - 1.102 row / 0 macro / 1.146 row / 0.014 core
+   * - ``u_write_buffer.g_macro[6].u_regfile.u_macro``
+     - MY
+     - 178.644
+     - 93.216
+     - 187.004
+     - 121.216
+     - 0 macro / 1.132 row / 1.146 row / 0.014 core
+   * - ``u_write_buffer.g_macro[7].u_regfile.u_macro``
+     - R0
+     - 201.004
+     - 93.216
+     - 209.364
+     - 121.216
+     - 1.096 row / 0 macro / 1.146 row / 0.014 core
+   * - ``u_write_buffer.g_macro[8].u_regfile.u_macro``
+     - MY
+     - 209.364
+     - 93.216
+     - 217.724
+     - 121.216
+     - 0 macro / 1.084 row / 1.146 row / 0.014 core
+   * - ``u_write_buffer.g_macro[9].u_regfile.u_macro``
+     - R0
+     - 231.724
+     - 93.216
+     - 240.084
+     - 121.216
+     - 1.09 row / 0 core / 1.146 row / 0.014 core
+
+Each facing pair (macros 2p and 2p + 1 of a buffer, and the predictor SRAMs
+two by two) leaves a 14 um channel between the pin edges of its macros, and
+neighbouring buffer pairs stand back to back. The macros have typical views
+only, so every timing and power figure through them is an estimate
+(Hooghly-MCS specification, section Macro models).
 
 Supply
 ------
 
 The supply pins are the block's M9 straps, 1.6 um wide at a pitch of 10.8 um
-for each rail, VSS from x = 7.16 um and VDD from x = 12.56 um.
+for each rail, VSS from x = 7.16 um and VDD from x = 12.56 um. In R5 each
+rail has 22 straps, with centres from 7.160 to 233.960 um (VSS) and from
+12.560 to 239.360 um (VDD).
 
-The chip's power grid must run horizontal straps over the block on the layer
-above M9, alternating VDD and VSS every 10 um, so that each rail has a strap
-every 20 um (VDD at y = 10, 30, ... 110 um and VSS at y = 20, 40, ... 120 um
-in block coordinates). Each chip strap must join every M9 strap of its own
+The chip must provide horizontal straps over the block on the layer above M9,
+alternating VDD and VSS every 10 um, so that each rail has a strap every
+20 um (VDD at y = 10, 30, ... 110 um and VSS at y = 20, 40, ... 120 um in
+block coordinates), and must join each of them to every M9 strap of its own
 rail where it crosses it. The block's static IR-drop limit is 2% per rail
 under that feed. The drop under it has not yet been measured and is taken
 in the next run. The chip's own drop down to the M9 straps adds to the
@@ -405,31 +1088,216 @@ activity came from a simulation without cell delays, so glitch power is left
 out, and the figure is an estimate.
 
 
-Hand-off views
-==============
+Test
+====
 
-The Makefile builds these views from the routed database:
+The block has three modes: functional, scan shift on tclk through every
+domain, and at-speed capture of one fast domain per pattern (Hooghly-MCS
+specification, section Modes). mclk, fclk and pclk run free in every mode,
+and the mode inputs reach the clock controllers through synchronizers on mclk
+and fclk. tclk must be stopped low across every change of ``test_mode`` or
+``test_scan_en``. A tclk left running across a change is tolerated by the
+controllers' interlock, but can leave a test gate's latch metastable.
+
+Tester sequence
+---------------
+
+Waits that concern both fast domains are counted in mclk, the slower of the
+two.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 14 50 36
+
+   * - Step
+     - Tester action
+     - Before the next step
+   * - Power-up
+     - Start mclk, fclk and pclk, with tclk low
+     - At least 10 mclk cycles, for the clock controllers to settle
+   * - Enter shift
+     - With tclk low, raise ``test_mode`` and ``test_scan_en`` together
+     - tclk low for at least 16 mclk cycles
+   * - Load
+     - Pulse tclk at 100 MHz 1,139 times, the length of the longest chain
+     -
+   * - Enter capture
+     - Stop tclk low and lower ``test_scan_en``
+     - At least 16 cycles of the domain to be captured
+   * - Capture
+     - Raise ``test_capture_mclk`` or ``test_capture_fclk``
+     - The request high for at least 4 cycles of its domain, then low for at
+       least 4
+   * - Unload
+     - With tclk low, raise ``test_scan_en``
+     - At least 16 mclk cycles, then shift out as in Load
+
+The APB domain shifts on tclk through its clock mux, like the others. The
+scan flops drive QN only, so every stage inverts and a bit is inverted
+once for each flop that it passes. The flop at place p from the scan-in (the
+first being place 1) holds the loaded bit inverted p - 1 times, and a bit
+captured at place p of a chain of length L reaches the scan-out inverted
+L - p + 1 times. The next load can overlap the unload.
+
+A capture request is raised once per pattern, in one domain per pattern. The
+launch pulse comes at the 4th edge of the domain's clock after the request,
+and the capture pulse one period later. Both come one cycle later if the
+first synchronizer stage resolves late (section Clock controllers). No pulse
+reaches the other domains.
+
+The APB domain is captured by one tclk pulse instead of a request, because
+its clock mux selects tclk whenever ``test_mode`` is high. This capture has
+not been simulated.
+
+In test mode the reset pins drive the flops directly through the synchronizer
+bypass. They must be kept inactive (high) unless a pattern asserts a reset on
+purpose.
+
+Scan chains
+-----------
+
+R5 has 16 chains, each within one clock domain, so no lockup latch is needed.
+Chain N runs from ``test_scan_in[N]`` to ``test_scan_out[N]``. The lengths are
+those of R5's chain file, which lists the flops of each chain in order from
+the scan-in.
+
+.. list-table:: Scan chains of R5
+   :header-rows: 1
+   :widths: 16 16 20 24 24
+
+   * - Chain
+     - Domain
+     - Length
+     - Scan-in
+     - Scan-out
+   * - 0
+     - mclk
+     - 1,002
+     - ``test_scan_in[0]``
+     - ``test_scan_out[0]``
+   * - 1 to 11
+     - mclk
+     - 1,003 each
+     - ``test_scan_in[N]``
+     - ``test_scan_out[N]``
+   * - 12
+     - fclk
+     - 1,138
+     - ``test_scan_in[12]``
+     - ``test_scan_out[12]``
+   * - 13 and 14
+     - fclk
+     - 1,139 each
+     - ``test_scan_in[N]``
+     - ``test_scan_out[N]``
+   * - 15
+     - pclk
+     - 267
+     - ``test_scan_in[15]``
+     - ``test_scan_out[15]``
+
+The chains hold 15,718 flops, which are all the scan flops of R5's routed
+netlist. The netlist has 145 other flops, and these, the clock-gate latches
+and the macros are off the chains:
+
+.. list-table:: Off the chains in R5
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Cells
+     - Count
+     - Reason
+   * - Clock controllers' flops (8 control flops and 4 two-stage
+       synchronizers in each)
+     - 2 x 16 = 32
+     - They run on the free-running clock ahead of the gates, and must keep
+       working to gate shift and capture
+   * - Reset synchronizers
+     - 5 x 3 = 15
+     - Bypassed in test mode
+   * - Crossing synchronizers: 4 count crossings (4 x 14), request FIFO
+       pointers (2 x 12), slot-release FIFO pointers (2 x 6),
+       ``traffic_ready`` (2), APB request and acknowledge (2 + 2)
+     - 98
+     - They sample an asynchronous domain
+   * - Clock-gate latches
+     - 4
+     - Part of the kit's clock-gate cells in the controllers
+   * - Macros
+     - 24
+     - Memories without scan access
+
+Pattern generation must model or mask every value that depends on the
+crossing synchronizers.
+
+Scan capture simulation
+-----------------------
+
+The scan capture simulation (``make scan-capture``) runs this sequence on the
+final netlist for mclk and fclk, and compares the unloaded chains with a
+functional simulation of the same netlist. ``make scan-capture-demos`` shows
+it failing on a controller that passes three pulses and on a chain cut at its
+middle. The sequence was checked this way on R4's routed netlist, whose chains
+have the lengths of R5's.
+
+
+Hand-off views
+==============
+
+``make handoff`` builds these views from the routed database into
+``build/handoff``. The views listed are those of R5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
 
    * - View
+     - Files
      - Content
    * - GDS
+     - ``hooghly_mcs.gds``
      - Layout of the block with the macros merged
    * - LEF
-     - Abstract with pins, obstructions and the free M7 tracks
-   * - Liberty
-     - Timing model of the block's ports
+     - ``hooghly_mcs.lef``
+     - Abstract with the pins, and an obstruction over the whole die on
+       every layer that the block uses, except on M7, which is open on the
+       1,262 tracks of the chip's mesh
    * - Netlist
-     - Verilog netlist after routing, with the scan chains
+     - ``hooghly_mcs.v``, ``hooghly_mcs_scan_chains.txt``
+     - Verilog netlist after routing, with the scan chains, and the flops of
+       each chain in order
    * - SPEF
-     - Extracted parasitics of the routed block
+     - ``hooghly_mcs_<corner>.spef`` for SS, TT and FF
+     - Extracted parasitics of the routed block. The kit has one set of
+       extraction rules, so the three files of R5 are identical.
    * - SDC
-     - Constraints for the func, shift and capture modes
-   * - Clock controllers
-     - Timing description in section Clock controllers of these notes
+     - ``hooghly_mcs_<mode>.sdc`` for func, shift and capture
+     - Each mode's constraints as the timer reads them on the final layout,
+       with the port delays against the reference registers of section
+       Boundary timing
+   * - Liberty
+     - ``hooghly_mcs_<mode>_<corner>.lib`` for func, shift and capture at
+       SS, TT and FF
+     - Timing model of the block's ports, each written by its own timer run
+       with one corner loaded and from constraints without port drivers,
+       since a driver would be counted into every arc
+   * - Figures
+     - ``hooghly_mcs_figures.txt``
+     - Pins, clock insertion, boundary timing and macros, as in the tables
+       of these notes
 
+The capture models are kept beside the func models because the APB arcs
+differ between the two, being timed on tclk in capture and on pclk in func.
 Every view whose timing rests on the macros is an estimate, because the macros
-have typical views only and are derated by 10% at sign-off.
+have typical views only and are derated by 10% at sign-off. The latencies of
+the clock controllers' mode changes and capture pulses are not in the models
+and are given in section Clock controllers.
+
+The LEF and the nine Liberty files are committed under ``handoff/``, and every
+whole sign-off run rebuilds them and compares the result with the committed
+copies. The committed copies are those of R5.
+
+``make pictures`` draws the pictures of the final layout into
+``doc/images``: ``layout_large.png`` (the macros and pin groups) and
+``clock_tree_mclk.png`` and ``clock_tree_fclk.png`` (each fast clock's tree
+over the macros). Those in the repository are of R5.
