@@ -373,6 +373,39 @@ Test
 
 The test protocol is given in Hooghly-MCS integration notes, section Test.
 
+Ports in test mode
+------------------
+
+Every port behaves as this document specifies while ``test_mode`` is low. With
+``test_mode`` high the ports behave as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Ports
+     - Shift (``test_scan_en`` high)
+     - Capture (``test_scan_en`` low)
+   * - APB
+     - No transfer completes. The APB registers are on a scan chain and
+       shift scan data, so ``apb_prdata`` and ``apb_pslverr`` carry it, no
+       write takes effect and the register contents are lost. A pclk reset
+       must come before the port is used again.
+     - The APB domain runs on tclk, and a transfer completes as in
+       functional mode, in two tclk cycles. The mclk side of an APPLY moves
+       only on mclk capture pulses, so ``CTRL.APPLY`` reads 1 until enough
+       of them have been given. With ``mclk_rst_n`` low it is acknowledged
+       without a load.
+   * - Mesh and DFI
+     - Inputs are not sampled. Outputs carry scan data and change only after
+       a tclk edge.
+     - Inputs are sampled, and outputs change only after a launch or capture
+       pulse of their own domain.
+   * - Resets
+     - Each reset pin acts directly on its domains through the synchronizer
+       bypass.
+     - As in shift.
+
 
 Mesh protocol
 =============
