@@ -5,7 +5,8 @@ Hooghly-MCS design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. Findings DR-1 to DR-14 come from the first review
 and R2-1 to R2-5 from a second review of the plan. L-1 onwards were found
-later by the models, the testbench and the layout runs. Each row gives the failing
+later by the models, the testbench and the layout runs, and C-1 to C-10 by a
+review of the first whole sign-off run (R4). Each row gives the failing
 case, its severity, the fix now in Hooghly-MCS specification or Hooghly-MCS
 interface, and the test or run that covers it. The Murphi models run under
 ``make model``, and their counterexamples C1 to C12 are listed in Hooghly-MCS
@@ -325,6 +326,115 @@ specification, section Model checking.
        shift and the run fails. It passes on the RTL and the synthesized
        netlist.
      - Low (testbench)
-     - Open. The step belongs in capture mode, where the APB domain takes
-       a tclk pulse.
-     - Sign-off gatesim of the final netlist (listed miss)
+     - The step moved to capture mode (C-3).
+     - Sign-off gatesim of the final netlist
+   * - C-1
+     - The flow's own slack check read the functional constraints alone, with
+       setup paths only, so a hold miss in shift (R1's -65.1 ps from
+       ``test_scan_in[15]``) would have passed CI.
+     - High
+     - Each stage's check times func, shift and capture in a session of
+       its own, setup at SS at placement, setup and hold at SS and FF on
+       the routed layout, max_delay groups included, and fails on any
+       negative slack that the pending list does not name. On R4 it came
+       within 10.4 ps of sign-off.
+     - CI (place-slack, route-slack); sign-off fault scan_in_hold_miss
+       (a planted shift-mode min delay fails it at -64.8 ps SS, -118.2 ps FF)
+   * - C-2
+     - The die (242.244 um) was not a whole number of M7 pitches from the
+       first track, and the reserved set was counted from the west edge, so
+       a mirrored copy put the block's wires on the mesh's tracks.
+     - High
+     - The die is 242.272 um, so both edges lie 0.016 um from the outer
+       tracks, and the reserved phase is track 1 of every 3, a set that maps
+       onto itself under MY. The integration notes give the placement grid
+       (0.192 um) and the legal orientations (R0, MY).
+     - Floorplan check items "die on the mesh grid" and "reserved tracks
+       symmetric" (both fail on R4's DEF, pass on R5)
+   * - C-3
+     - The reset_min run wrote an APB APPLY in shift mode, where the APB
+       registers are on the chains and no transfer can complete, so the
+       gate-level run of the final netlist failed.
+     - Low (testbench)
+     - The APPLY runs in capture mode, where the APB domain takes tclk and
+       the mclk side moves on capture pulses. Hooghly-MCS interface, section
+       Ports in test mode, states what each port does in shift and capture.
+       The shift-mode resets that catch mutants 22 and 98 stay in the run.
+     - Sign-off gatesim (all 96 gate-level runs pass on the synthesized and
+       final netlists), sign-off mutants
+   * - C-4
+     - No transition or fanout limit was set. At SS 6,172 drivers of R4 were
+       over 100 ps and 51 clock-tree pins over 60 ps, and the tree was built
+       without sink clustering, since the flow's tree arguments replace the
+       stock flags, so leaves drove up to 64 registers.
+     - Medium
+     - 100 ps on data, 60 ps on clock paths and a fanout of 32 in the SDC of
+       every mode, derived in Hooghly-MCS specification, section Timing
+       budgets. The tree clusters at most 30 sinks and repairs its nets, and
+       the repairs aim 10% inside the limits. The scan port buffers stand at
+       their pins.
+     - Sign-off electrical and clocks; own clock-tree check at every corner
+       and mode
+   * - C-5
+     - Setup fell from +38.2 ps (R3) to +2.8 ps (R4). The worst paths were
+       mesh_wdata_data inputs carrying 250 ps of delay cells at SS, put in
+       for shift-mode hold: under tclk the fclk tree's registers arrived up
+       to 40 ps after the tclk mean at FF, against which the port budgets
+       count.
+     - Medium
+     - The clustered tree and tclk's own tree brought the two fast trees'
+       tclk means within 3 ps at FF, and a stage after the tree puts buffers
+       ahead of the earlier tree's test gate if they part. Global routing
+       ended with no overflow.
+     - Runs R5 (see Hooghly-MCS runs, record R5)
+   * - C-6
+     - Run records and the README held figures that no run gives (R3's own
+       skew, the grid commit's IR figures, skew for every corner from SS
+       alone, standard-cell power called unmeasured).
+     - Low
+     - Corrected from the runs that give them, or marked as backed by no
+       surviving report. The R4 record carries the own checks' lines per
+       mode and corner.
+     - Run records R4 and R5
+   * - C-7
+     - The project's own checks were never seen to fail.
+     - Medium
+     - Five faults of the sign-off configuration (planted hold miss, capture
+       setup miss, moved cell under the router DRC check, read command two
+       cycles late, controller passing three pulses), and make signoff runs
+       the demos of the final checks, the X-check injection, the floorplan
+       check on an unmirrored macro and the scan capture's two bad
+       netlists.
+     - Sign-off faults; make signoff
+   * - C-8
+     - The IR drop was fed at points chosen to pass, with VDD and VSS fed at
+       the same heights, which no strap pattern gives, and one VDD strap
+       left unfed.
+     - Medium
+     - The chip's grid is stated as a requirement: horizontal straps over
+       the block alternating VDD and VSS every 10 um, joined to each M9
+       strap of their rail where they cross. Sign-off feeds exactly those
+       points.
+     - Sign-off ir
+   * - C-9
+     - The mutant bar stood at 25 of 30 against 26, with survivor 11 called
+       equivalent without proof.
+     - Medium
+     - Three further tests: the urgent refresh of one rank ahead of the
+       other's owed ones (catches control mutant 105, now 18 of 20), the
+       APPLY in capture mode, and the mesh outputs in shift mode. The whole
+       draw stays at 25 of 30. Survivor 11 flips hash bit 0 alike for the
+       lookup and both updates, so it relabels counters that reset clears
+       (traces identical, not proved by a tool); the interface specifies no
+       response to a write-data beat without a credit (9); 5 and 8 change
+       only when the odd write-buffer macros are read, never a port; 15
+       needs three slot releases in flight, where two at most occur. The
+       row stays pending with these reasons. No design or draw change.
+     - Sign-off mutants (listed miss)
+   * - C-10
+     - Shift mode of the fclk domain was not exercised by the testbench.
+     - Low (testbench)
+     - reset_min shifts with the fast resets released, so the fclk domain
+       really moves on tclk, and the testbench checks that the mesh outputs
+       change only after a tclk edge, as it does for the DFI.
+     - Sign-off bench and gatesim
