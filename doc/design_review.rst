@@ -364,14 +364,13 @@ specification, section Model checking.
        final netlists), sign-off mutants
    * - C-4
      - No transition or fanout limit was set. At SS 6,172 drivers of R4 were
-       over 100 ps and 51 clock-tree pins over 60 ps, and the tree was built
-       without sink clustering, since the flow's tree arguments replace the
-       stock flags, so leaves drove up to 64 registers.
+       over 100 ps and 51 clock-tree pins over 60 ps, and the tree's clusters
+       were unbounded, so leaves drove up to 64 registers.
      - Medium
      - 100 ps on data, 60 ps on clock paths and a fanout of 32 in the SDC of
        every mode, derived in Hooghly-MCS specification, section Timing
-       budgets. The tree clusters at most 30 sinks and repairs its nets, and
-       the repairs aim 10% inside the limits. The scan port buffers stand at
+       budgets. The tree clusters at most 30 sinks, and the repairs aim 10%
+       inside the limits. The scan port buffers stand at
        their pins.
      - Sign-off electrical and clocks; own clock-tree check at every corner
        and mode
