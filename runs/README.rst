@@ -86,9 +86,36 @@ written in their records, and no report remains to check them against.
      - 18 edges over the derated capacity, detailed routing clean
      - router 0, deck 0 beyond the stock rules
      - 83,104 placed cells, 65%
+   * - R5a fixes of the review of R4, judged at global route and by sign-off
+       slack and electrical
+     - GDS, two checks
+     - +22.3 (sign-off)
+     - 0
+     - +9.6
+     - none
+     - router 0
+     - 70% routed before fill
+   * - R5b scan port buffers at their pins, repairs 10% inside the limits;
+       whole sign-off stopped in the clocks audit
+     - GDS, 24 checks reported, electrical failed
+     - +28.4 (sign-off)
+     - 0
+     - +9.3
+     - 1 edge one track over
+     - router 0, deck 0 beyond the stock rules
+     - 70% routed before fill
+   * - R6 repair of the static test_mode nets; whole sign-off
+     - GDS, whole sign-off: 23 checks passed, mutants open, clocks audit unfinished at this writing
+     - +28.2 (sign-off)
+     - 0
+     - +9.2
+     - 1 edge one track over
+     - router 0, deck 0 beyond the stock rules
+     - 100,658 placed cells, 69.8%
 
 Records: `first synthesis and queue depth <01-synthesis-and-depth.rst>`_,
 `placed timing <02-placed-timing.rst>`_, `first route and sign-off
 <03-first-route-and-signoff.rst>`_, `RTL freeze and whole sign-off
-<04-rtl-freeze-and-signoff.rst>`_. ``signoff.csv`` is written by the
-sign-off command's ``--record`` option in run R4.
+<04-rtl-freeze-and-signoff.rst>`_, `closure after the review of R4
+<05-closure.rst>`_. ``signoff.csv`` is written by the sign-off command's
+``--record`` option, in run R4 until R6's run ends.

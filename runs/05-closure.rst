@@ -1,0 +1,161 @@
+Closure after the review of R4
+==============================
+
+Run R5 rebuilt the frozen RTL with the fixes of findings C-1 to C-10 of the
+review of R4 (Hooghly-MCS design review), in two layouts. R5a was judged at
+global route and by the sign-off slack and electrical checks. R5b carried the
+fixes that R5a called for, and the whole sign-off ran on it.
+
+Causes found in R4
+------------------
+
+The worst setup paths of R4 at SS were mesh inputs into the write-data beat
+registers, at +2.8 ps::
+
+    mesh_wdata_data[146] (in)                     0.6311
+    input419/Y (HB1xp67_ASAP7_75t_L)      0.0284  0.6595
+    hold12141/Y (HB2xp67_ASAP7_75t_R)     0.0585  0.7180
+    hold10511/Y (HB3xp67_ASAP7_75t_R)     0.0825  0.8005
+    hold10512/Y (HB4xp67_ASAP7_75t_R)     0.1083  0.9088
+    u_request_ingress.buffer_write_beat[146]$_DFF_P_/D
+                                                  0.0028   slack (MET)
+
+Each carried about 250 ps of delay cells at SS, put in by hold repair for
+shift mode. In shift the port budgets count from the mean tclk arrival over
+every register, and under tclk the fclk tree arrived later than the mclk
+tree. On R4's routed tree at FF, the fclk registers' mean tclk arrival was
+232.7 ps and their latest 254.2 ps, against a mean of 214.4 ps over all
+registers. The tree's clusters were unbounded, so leaves drove up to 64
+registers, and the upper fclk tree had slews near 100 ps at SS. The next group (bank timers into the write queue's ready vectors, +31
+ps) is the pick loop's logic and was left alone.
+
+Global routing overflowed on 18 edges of R4. No constraint set a transition or
+fanout limit, so data nets were held only to the library's 320 ps, and 6,172
+drivers were over 100 ps at SS.
+
+Fixes
+-----
+
+- Transition limits of 100 ps on data and 60 ps on clock paths and a fanout
+  limit of 32, in the SDC of every mode. Synthesis keeps the library's limits,
+  since with the new ones it buffered blind (76,942 cells against 73,010) and
+  the outline computed from that netlist grew past the frozen one.
+- The tree clusters at most 30 sinks a leaf. The flags for sink clustering
+  and clock-net repair that were added with the size change nothing in this
+  router, which always clusters and repairs the tree's nets, so the commit
+  that added them overstates their part.
+- A stage after the tree measures the tclk mean of each fast tree at FF in
+  shift mode and puts buffers ahead of the earlier tree's test gate until the
+  means agree. On R4's tree at placement estimates the gap was 12.9 ps, and
+  one buffer brought it to 3.1 ps.
+- The die is 242.272 um wide, on the M7 grid, with the reserved phase that a
+  mirrored copy shares (C-2).
+- The tie that holds SI and SE until stitching is kept out of placement's
+  fanout repair.
+
+R5a
+---
+
+Global routing ended with no overflow after six extra iterations. The tclk
+balance stage found the two means 4.9 ps apart at CTS (placement estimates)
+and put in no buffer, since one buffer overshot to 9.7 ps. At global route
+the fclk registers' mean tclk arrival at FF was 225.9 ps against 227.0 ps for
+mclk, and their latest 236.3 ps. The mesh input above had +35.1 ps at global
+route, against +12.4 ps in R4.
+
+Sign-off's slack check passed in every mode and corner, with setup +22.3 ps
+(func and capture, SS, again a mesh input with three delay cells) and hold
++9.6 ps (FF). The electrical check failed with 16 pins over 100 ps at SS::
+
+    test_scan_out[14]          0.100000    0.176903   -0.076903 (VIOLATED)
+    test_scan_out[12]          0.100000    0.175541   -0.075541 (VIOLATED)
+    scan_enable_buffer_3_0/A   0.100000    0.118601   -0.018601 (VIOLATED)
+    _100509_/A1                0.100000    0.100761   -0.000761 (VIOLATED)
+
+The scan-out ports and the scan enable's root hung on port nets that the flow
+keeps as they are after placement, each running from a buffer beside the
+chain's end or the tree's centre to the west edge, so repair could not touch
+them. A few data nets came out 0.8 ps over after routing.
+
+R5b
+---
+
+The scan port buffers now stand at their pins, so the long wires are on nets
+that repair can buffer, and the repairs aim 10% inside the transition and load
+limits. The flow's own check of the routed layout then read no transition,
+load or fanout violation at SS, setup +26.4 ps and hold +9.5 ps, and global
+routing ended with one edge one track over.
+
+The whole sign-off run on R5b was stopped in the clocks audit, 107 minutes
+in, to make room for R6. The checks that had reported by then all passed
+except electrical, and the two items open under the pending list of that time
+(the mutant bar, and reset_min on the final netlist before the testbench
+change)::
+
+    PASS  slack        54 of 54 items passed, 1270 s
+    FAIL  electrical   25 of 28 items passed, 1262 s
+            fail slew/func/SS: 14 pins over; worst rebuffer1990/A 0.1334 ns (at most 0.1), _093823_/A3 0.1332 ns (at most 0.1)
+    PASS  ir           2 of 2 items passed, 2970 s
+    PASS  drc          3 of 3 items passed, 3190 s
+
+All 14 pins lie on the nets behind ``test_mode``: the pclk mux select at
+133 ps, and a chain of x1 cells across the die at 100.4 ps. ``test_mode`` is
+held by case analysis in every mode, so no repair of the flow ever saw those
+nets. The IR drop under the chip's feed was 1.25% on VDD and 1.68% on VSS.
+
+R6
+--
+
+After global routing, the buffers and inverters behind ``test_mode`` get x4
+drive (17 cells), and the design repair runs once with the port free. The
+rest of the layout is R5b's, rebuilt from the tree on. The flow's own check
+of the routed layout gave setup +26.2 ps and hold +9.5 ps, against sign-off's
++28.2 ps and +9.2 ps. The whole sign-off ran with ``signoff run
+signoff/hooghly_mcs.toml --record -j 8`` on commit ceb457a, whose flow files
+equal those of 6080fb2, and a clean clone of ceb457a passed the CI command in
+38 minutes.
+
+::
+
+    | figure                        | R4                  | R6                              |
+    |-------------------------------|---------------------|---------------------------------|
+    | setup, sign-off (func SS)     | +2.8 ps             | +28.2 ps                        |
+    | hold, sign-off (FF)           | +9.3 ps             | +9.2 ps                         |
+    | flow's own setup / hold       | +12.5 / not timed   | +26.2 / +9.5 ps                 |
+    | global route overflow         | 18 edges            | 1 edge, one track               |
+    | transitions over the limits   | no limit set        | none (electrical 28 of 28)      |
+    | clock skew, own check (SS)    | mclk 27.0, fclk 29.2 ps | mclk 21.9, fclk 26.5 ps     |
+    | clock slew, own check (SS)    | mclk 65.4, fclk 101.5 ps | mclk 59.0, fclk 59.2 ps    |
+    | insertion, shift (SS)         | mclk 335.2, fclk 343.8 ps | mclk 379.5, fclk 385.2 ps |
+    | IR drop VDD / VSS             | 1.13% / 1.48% (old feed) | 1.25% / 1.68% (chip's grid) |
+    | placed cells / SLVT           | 83,104 / 5.4%       | 100,658 / 7.0%                  |
+    | die                           | 242.244 x 123.390 um | 242.272 x 123.390 um           |
+
+The whole run reported, in order::
+
+    PASS  lock, rebuilt (10 of 10), placement, size, design, grid, structure,
+          crossings, equiv, lvs, bench (18 of 18), macros, coverage,
+          parasitics, electrical (28 of 28), slack (54 of 54), corners,
+          power, ir, rtl, routing, gatesim (24 of 24), drc (3 of 3)
+    OPEN  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught
+
+The clocks audit, the faults, the goals and the record had not reported
+when this record was written, 93 minutes into the run. Mutants stand at 25
+of 30 (all) and 18 of 20 (control).
+
+The worst setup path is now the read buffer's write enable into macro 9
+(+28.2 ps), and the mesh inputs follow. The limits on transitions cost 17,500
+cells over R4, so the block is 18% over the planned 85,000.
+
+The own clock-tree check fails on fclk insertion in shift mode at SS, 385.2
+ps against 380. The tree builder now gives tclk, which reaches only the two
+test gates and the APB clock mux, up to eight levels of buffers (nine
+buffers, against five in R4), and tclk arrives at the fclk controller's
+output 179 ps after the pin, against 80 ps for fclk in func. The fix is to
+drive the three tclk sinks from one root buffer after the tree is built. It
+is not yet in the flow, and stands in the pending list.
+
+The project's own checks on R6: SLVT 7.0%, layout area, scan shift, scan
+capture in both fast domains, clock controller on the netlist and on RTL,
+read latency 4 mclk and the X check all pass.
