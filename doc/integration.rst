@@ -1073,8 +1073,9 @@ alternating VDD and VSS every 10 um, so that each rail has a strap every
 20 um (VDD at y = 10, 30, ... 110 um and VSS at y = 20, 40, ... 120 um in
 block coordinates), and must join each of them to every M9 strap of its own
 rail where it crosses it. The block's static IR-drop limit is 2% per rail
-under that feed. The drop under it has not yet been measured and is taken
-in the next run. The chip's own drop down to the M9 straps adds to the
+under that feed. Run R6 measured 1.25% on VDD and 1.68% on VSS under
+exactly those feed points (an estimate, as the macros have typical views
+only). The chip's own drop down to the M9 straps adds to the
 block's and must be budgeted at the chip level.
 
 Power
@@ -1085,7 +1086,9 @@ the macros have typical views only. Run R4 measured 76.2 mW on the
 testbench's workload run in func at TT: 36.0 mW in the macros, 24.2 mW in the
 registers, 9.8 mW in the clock tree and 6.2 mW in the other logic. The
 activity came from a simulation without cell delays, so glitch power is left
-out, and the figure is an estimate.
+out, and the figure is an estimate. The power check of run R6 passed on
+the same workload; its figure had not been read out when these notes were
+written.
 
 
 Test
