@@ -1086,9 +1086,8 @@ the macros have typical views only. Run R4 measured 76.2 mW on the
 testbench's workload run in func at TT: 36.0 mW in the macros, 24.2 mW in the
 registers, 9.8 mW in the clock tree and 6.2 mW in the other logic. The
 activity came from a simulation without cell delays, so glitch power is left
-out, and the figure is an estimate. The power check of run R6 passed on
-the same workload; its figure had not been read out when these notes were
-written.
+out, and the figure is an estimate. Run R6 measured 78.7 mW on the same
+workload, 36.0 mW of it in the macros (estimate).
 
 
 Test

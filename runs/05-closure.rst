@@ -140,9 +140,18 @@ The whole run reported, in order::
     OPEN  mutants      1 of 2 items passed
             fail all: 83.333 % (at least 85), 25 of 30 caught
 
-The clocks audit, the faults, the goals and the record had not reported
-when this record was written, 93 minutes into the run. Mutants stand at 25
-of 30 (all) and 18 of 20 (control).
+    PASS  clocks       27 of 27 items passed, 6848 s
+    PASS  exceptions   3 of 3 items passed, 6849 s
+    PASS  sdc          32 of 32 items passed, 6854 s
+    PASS  constrained  26 of 26 items passed, 6891 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 41 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN hooghly_mcs (not signed off): 29 passed; open: mutants
+
+Mutants stand at 25 of 30 (all) and 18 of 20 (control). Power on the
+workload at TT was 78.7 mW, 36.0 mW of it in the macros (estimate). The run
+took 115 minutes, most of it in the clocks audit.
 
 The worst setup path is now the read buffer's write enable into macro 9
 (+28.2 ps), and the mesh inputs follow. The limits on transitions cost 17,500

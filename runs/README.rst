@@ -105,7 +105,7 @@ written in their records, and no report remains to check them against.
      - router 0, deck 0 beyond the stock rules
      - 70% routed before fill
    * - R6 repair of the static test_mode nets; whole sign-off
-     - GDS, whole sign-off: 23 checks passed, mutants open, clocks audit unfinished at this writing
+     - GDS, SIGNOFF OPEN, 29 checks passed, mutants open
      - +28.2 (sign-off)
      - 0
      - +9.2
@@ -118,4 +118,4 @@ Records: `first synthesis and queue depth <01-synthesis-and-depth.rst>`_,
 <03-first-route-and-signoff.rst>`_, `RTL freeze and whole sign-off
 <04-rtl-freeze-and-signoff.rst>`_, `closure after the review of R4
 <05-closure.rst>`_. ``signoff.csv`` is written by the sign-off command's
-``--record`` option, in run R4 until R6's run ends.
+``--record`` option in run R6.
