@@ -68,7 +68,7 @@ FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_CONSTRAINTS) \
 PLACE_INPUTS := $(addprefix $(FLOW_DIR)/,setup_dont_use.tcl scan_common.tcl scan_stitch.tcl post_place.tcl port_buffers.tcl \
   pre_global_place.tcl)
 CTS_INPUTS := $(FLOW_CONSTRAINTS) $(addprefix $(FLOW_DIR)/,setup_dont_use.tcl set_rc.tcl cts_prepare.tcl post_cts.tcl timing_modes.tcl \
-  balance_test_clock.tcl)
+  test_clock_tree.tcl balance_test_clock.tcl)
 GRT_INPUTS := $(FLOW_CONSTRAINTS) $(addprefix $(FLOW_DIR)/,setup_dont_use.tcl set_rc.tcl global_route_setup.tcl post_global_route.tcl timing_modes.tcl)
 ROUTE_INPUTS := $(addprefix $(FLOW_DIR)/,fill_rows.tcl)
 FINISH_INPUTS := $(addprefix $(FLOW_DIR)/,set_rc.tcl write_def.tcl)

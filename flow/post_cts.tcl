@@ -93,6 +93,7 @@ foreach entry $::macro_clock_pins {
 global_connect
 detailed_placement
 
+source $::env(FLOW_DIR)/test_clock_tree.tcl
 source $::env(FLOW_DIR)/timing_modes.tcl
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/balance_test_clock.tcl
