@@ -38,7 +38,8 @@ HANDOFF_FIGURES := $(HANDOFF_DIR)/hooghly_mcs_figures.txt
 HANDOFF_COMMITTED_VIEWS := $(patsubst $(HANDOFF_DIR)/%,$(HANDOFF_COMMITTED)/%,$(HANDOFF_LEF) $(HANDOFF_LIBERTY))
 
 .PHONY: handoff handoff-compare pictures clock-tree-check clock-tree-check-placed clock-tree-check-slew slvt-share slvt-share-demo \
-  layout-area layout-area-demo clocksim-netlist clock-controller-cut-demo final-checks final-check-demos
+  layout-area layout-area-demo clocksim-netlist clock-controller-cut-demo clocksim-routed clocksim-routed-demo \
+  final-checks final-check-demos
 
 handoff: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_CHAINS) $(HANDOFF_LIBERTY) $(HANDOFF_SPEF) \
   $(HANDOFF_SDC) $(HANDOFF_FIGURES) $(HANDOFF_COMMITTED_VIEWS)
@@ -217,6 +218,72 @@ clock-controller-cut-demo: $(HANDOFF_NETLIST)
 	  --domain mclk --cell-models $(KIT_CELL_MODELS) --out $(CHECKS_DIR)/clock_controller_demo || true; } \
 	  | tee $(CHECKS_DIR)/clock_controller_demo.log
 	grep -qx 'CONTROLLER_CUT FAIL' $(CHECKS_DIR)/clock_controller_demo.log
+
+# both controllers cut out of the final netlist, with the layout's delays of
+# each corner under the func and the shift constraints
+CLOCKSIM_ROUTED_DIR := $(CHECKS_DIR)/clock_controller_routed
+CLOCKSIM_ROUTED_DOMAINS := mclk fclk
+CLOCKSIM_ROUTED_MODES := func shift
+CLOCKSIM_ROUTED_LOGS := $(foreach domain,$(CLOCKSIM_ROUTED_DOMAINS),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(foreach mode,$(CLOCKSIM_ROUTED_MODES),$(CLOCKSIM_ROUTED_DIR)/$(domain)_$(mode)_$(corner).log)))
+
+clocksim-routed: $(CLOCKSIM_ROUTED_LOGS)
+	for log in $^; do \
+	  grep -q '^CLOCKSIM PASS' $$log || { echo "$$log has no pass"; exit 1; }; \
+	  echo "$$(basename $$log .log): $$(grep '^CLOCKSIM_ROOT' $$log)"; \
+	done
+	@echo "CLOCKSIM_ROUTED PASS $(words $^) runs"
+
+$(CLOCKSIM_ROUTED_DIR)/cut/%/clock_controller.f: $(HANDOFF_NETLIST) $(PROJECT_DIR)/scripts/cut_clock_controller.py
+	rm -rf $(@D)
+	python3 $(PROJECT_DIR)/scripts/cut_clock_controller.py --netlist $(HANDOFF_NETLIST) --domain $* \
+	  --cell-models $(KIT_CELL_MODELS) --out $(@D)
+	mv $(@D)/$*_clock_controller.f $@
+
+# one session a corner and mode, so that no other corner's delays reach the file
+define clocksim_routed_sdf
+$(CLOCKSIM_ROUTED_DIR)/$(1)_$(2).sdf.gz: $(FINAL_ODB) $(HANDOFF_DIR)/hooghly_mcs_$(2).spef \
+  $(wildcard $(PROJECT_DIR)/constraints/*.sdc) $(FLOW_DIR)/controller_sdf.tcl $(FLOW_DIR)/handoff_names.tcl
+	mkdir -p $(CLOCKSIM_ROUTED_DIR)
+	CONTROLLER_SDF_ODB=$(FINAL_ODB) CONTROLLER_SDF_LIBS='$(call corner_libs,$(2))' \
+	  CONTROLLER_SDF_SPEF=$(HANDOFF_DIR)/hooghly_mcs_$(2).spef CONTROLLER_SDF_SDC=$(PROJECT_DIR)/constraints/$(1).sdc \
+	  CONTROLLER_SDF=$$@ $(HANDOFF_RUN) $(FLOW_DIR)/controller_sdf.tcl > $(CLOCKSIM_ROUTED_DIR)/sdf_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(CLOCKSIM_ROUTED_DIR)/sdf_$(1)_$(2).log; rm -f $$@; exit 1; }
+	test -s $$@
+
+$(foreach domain,$(CLOCKSIM_ROUTED_DOMAINS),$(CLOCKSIM_ROUTED_DIR)/$(domain)_$(1)_$(2).sdf) &: \
+  $(CLOCKSIM_ROUTED_DIR)/$(1)_$(2).sdf.gz \
+  $(foreach domain,$(CLOCKSIM_ROUTED_DOMAINS),$(CLOCKSIM_ROUTED_DIR)/cut/$(domain)/clock_controller.f) \
+  $(PROJECT_DIR)/scripts/reduce_controller_sdf.py
+	python3 $(PROJECT_DIR)/scripts/reduce_controller_sdf.py --sdf $(CLOCKSIM_ROUTED_DIR)/$(1)_$(2).sdf.gz \
+	  --cell-models $(KIT_CELL_MODELS) $(foreach domain,$(CLOCKSIM_ROUTED_DOMAINS),--cut $(domain) \
+	  $(CLOCKSIM_ROUTED_DIR)/cut/$(domain)/$(domain)_clock_controller.v $(CLOCKSIM_ROUTED_DIR)/$(domain)_$(1)_$(2).sdf) \
+	  || { rm -f $(foreach domain,$(CLOCKSIM_ROUTED_DOMAINS),$(CLOCKSIM_ROUTED_DIR)/$(domain)_$(1)_$(2).sdf); exit 1; }
+endef
+$(foreach mode,$(CLOCKSIM_ROUTED_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call clocksim_routed_sdf,$(mode),$(corner)))))
+
+# A failed run leaves its output under .part, so that it is run again.
+define clocksim_routed_run
+$(filter $(CLOCKSIM_ROUTED_DIR)/$(1)_%,$(CLOCKSIM_ROUTED_LOGS)): $(CLOCKSIM_ROUTED_DIR)/$(1)_%.log: \
+  $(CLOCKSIM_ROUTED_DIR)/$(1)_%.sdf $(CLOCKSIM_ROUTED_DIR)/cut/$(1)/clock_controller.f \
+  $(CLOCK_SIM_TESTBENCH) $(PROJECT_DIR)/tests/clock_controller/run_clock_sim.py
+	$(CLOCK_SIM_ROUTED_RUN) --files $(CLOCKSIM_ROUTED_DIR)/cut/$(1)/clock_controller.f --domain $(1) --sdf $$< \
+	  --out $(CLOCKSIM_ROUTED_DIR)/$(1)_$$* > $$@.part 2>&1 || { cat $$@.part; exit 1; }
+	mv $$@.part $$@
+endef
+$(foreach domain,$(CLOCKSIM_ROUTED_DOMAINS),$(eval $(call clocksim_routed_run,$(domain))))
+
+# a functional rise through the root cell stretched to 250 ps must fail
+clocksim-routed-demo: $(CLOCKSIM_ROUTED_DIR)/mclk_func_TT.sdf $(CLOCKSIM_ROUTED_DIR)/cut/mclk/clock_controller.f
+	mkdir -p $(CHECKS_DIR)/clock_controller_routed_demo
+	sed '/(INSTANCE u_mclk_controller\\.u_combine\\.u_cell)/,/^ )/s/(IOPATH A Y ([0-9.:]*)/(IOPATH A Y (250:250:250)/' \
+	  $< > $(CHECKS_DIR)/clock_controller_routed_demo/stretched.sdf
+	grep -q 'IOPATH A Y (250:250:250)' $(CHECKS_DIR)/clock_controller_routed_demo/stretched.sdf
+	{ $(CLOCK_SIM_ROUTED_RUN) --files $(word 2,$^) --domain mclk --sdf $(CHECKS_DIR)/clock_controller_routed_demo/stretched.sdf \
+	  --out $(CHECKS_DIR)/clock_controller_routed_demo || true; } | tee $(CHECKS_DIR)/clock_controller_routed_demo.log
+	grep -q 'CLOCKSIM_ERROR mclk runt' $(CHECKS_DIR)/clock_controller_routed_demo.log
+	grep -q '^CLOCKSIM FAIL' $(CHECKS_DIR)/clock_controller_routed_demo.log
 
 final-checks: clock-tree-check slvt-share layout-area scan-shift clocksim-netlist
 

@@ -1,4 +1,4 @@
-`timescale 1ps / 1ps
+`timescale 1ps / 10fs
 
 module clock_controller_tb;
 
@@ -90,6 +90,20 @@ module clock_controller_tb;
     .clock_out(power_up_out[2])
   );
 
+`ifdef CLOCK_SIM_SDF
+  // layout delays on every controller of the testbench
+  initial begin
+    string sdf_file;
+    if (!$value$plusargs("sdf=%s", sdf_file)) begin
+      $fatal(1, "CLOCK_SIM_SDF is defined but no +sdf=FILE is given");
+    end
+    $sdf_annotate(sdf_file, u_dut);
+    $sdf_annotate(sdf_file, u_power_up_func);
+    $sdf_annotate(sdf_file, u_power_up_shift);
+    $sdf_annotate(sdf_file, u_power_up_capture);
+  end
+`endif
+
   initial begin
     if (!$value$plusargs("domain=%s", domain)) domain = "mclk";
     if (!$value$plusargs("functional_period=%d", functional_period)) functional_period = 833;
@@ -152,6 +166,53 @@ module clock_controller_tb;
     return width * 10 >= low_tenths * period && width * 10 <= high_tenths * period;
   endfunction
 
+  // delays from the pins to the root and high phases at the root, as
+  // smallest and largest value
+  typedef enum int {FUNCTIONAL_RISE, FUNCTIONAL_FALL, TEST_RISE, TEST_FALL, FUNCTIONAL_HIGH, TEST_HIGH, MEASURES} measure_t;
+  realtime measure_low [MEASURES];
+  realtime measure_high [MEASURES];
+  int measure_count [MEASURES];
+  bit measuring_functional;
+  bit measuring_test;
+  realtime functional_pin_rise;
+  realtime functional_pin_fall;
+  realtime test_pin_rise;
+  realtime test_pin_fall;
+  realtime root_rise;
+
+  function automatic void measure(measure_t which, realtime value);
+    if (measure_count[which] == 0 || value < measure_low[which]) measure_low[which] = value;
+    if (measure_count[which] == 0 || value > measure_high[which]) measure_high[which] = value;
+    measure_count[which]++;
+  endfunction
+
+  function automatic string measured(measure_t which);
+    if (measure_count[which] == 0) return "none";
+    return $sformatf("%.1f:%.1f", measure_low[which], measure_high[which]);
+  endfunction
+
+  always @(posedge functional_clock) functional_pin_rise = $realtime;
+  always @(negedge functional_clock) functional_pin_fall = $realtime;
+  always @(posedge test_clock) test_pin_rise = $realtime;
+  always @(negedge test_clock) test_pin_fall = $realtime;
+
+  always @(posedge clock_out) begin
+    root_rise = $realtime;
+    if (measuring_functional) measure(FUNCTIONAL_RISE, $realtime - functional_pin_rise);
+    if (measuring_test) measure(TEST_RISE, $realtime - test_pin_rise);
+  end
+
+  always @(negedge clock_out) begin
+    if (measuring_functional) begin
+      measure(FUNCTIONAL_FALL, $realtime - functional_pin_fall);
+      measure(FUNCTIONAL_HIGH, $realtime - root_rise);
+    end
+    if (measuring_test) begin
+      measure(TEST_FALL, $realtime - test_pin_fall);
+      measure(TEST_HIGH, $realtime - root_rise);
+    end
+  end
+
   always @(clock_out) begin
     time width;
     width = $time - last_change;
@@ -213,8 +274,10 @@ module clock_controller_tb;
     @(negedge functional_clock);
     #(functional_period / 4);
     clear_counts();
+    measuring_functional = 1'b1;
     repeat (FUNCTIONAL_WINDOW) @(negedge functional_clock);
     #(functional_period / 4);
+    measuring_functional = 1'b0;
     expect_counts("func", FUNCTIONAL_WINDOW, 0);
   endtask
 
@@ -223,8 +286,10 @@ module clock_controller_tb;
     @(negedge test_clock_free);
     #(functional_period / 4);
     clear_counts();
+    measuring_test = 1'b1;
     repeat (SHIFT_WINDOW) @(negedge test_clock_free);
     #(functional_period / 4);
+    measuring_test = 1'b0;
     expect_counts("shift", 0, SHIFT_WINDOW);
   endtask
 
@@ -384,6 +449,9 @@ module clock_controller_tb;
              domain, functional_period, sweep_step, cases, phases, functional_total, test_total, requests,
              runts, malformed, unknowns, count_errors, settle_errors,
              settle_cycles[0], settle_cycles[1], settle_cycles[2]);
+    $display("CLOCKSIM_TIMING domain=%s functional_rise=%s functional_fall=%s functional_high=%s test_rise=%s test_fall=%s test_high=%s",
+             domain, measured(FUNCTIONAL_RISE), measured(FUNCTIONAL_FALL), measured(FUNCTIONAL_HIGH),
+             measured(TEST_RISE), measured(TEST_FALL), measured(TEST_HIGH));
     if (runts + malformed + unknowns + count_errors + settle_errors != 0) begin
       $error("clock controller simulation failed in %s", domain);
     end
