@@ -85,17 +85,29 @@ ci:
 	$(MAKE) --no-print-directory scan-shift
 
 # every result from a clean checkout, then the sign-off command and the
-# project's own checks; a failure of any of them is the next work
-SIGNOFF_OWN_CHECKS := handoff final-checks read-latency xcheck clocksim scan-capture
+# project's own checks; a failure of any of them is the next work. The
+# hand-off views come first, since the sign-off command compares them with
+# the committed ones. The own checks run beside the sign-off command, each
+# with its log in build/own-checks, and one that leaves no verdict fails.
+SIGNOFF_OWN_CHECKS := final-checks read-latency xcheck clocksim clocksim-routed scan-capture
 # each of these passes only when its check fails on a bad input
-SIGNOFF_DEMOS := final-check-demos xcheck-inject floorplan-check-demo scan-capture-demos
+SIGNOFF_DEMOS := final-check-demos xcheck-inject floorplan-check-demo scan-capture-demos clocksim-routed-demo
+OWN_CHECKS_DIR := $(BUILD)/own-checks
 
-signoff: finish
+signoff: finish handoff
+	rm -rf $(OWN_CHECKS_DIR) && mkdir -p $(OWN_CHECKS_DIR)
 	status=0; \
+	{ for check in $(SIGNOFF_OWN_CHECKS) $(SIGNOFF_DEMOS); do \
+	    if make --no-print-directory $$check > $(OWN_CHECKS_DIR)/$$check.log 2>&1; \
+	    then echo "make signoff: $$check passed"; else echo "make signoff: $$check failed"; fi; \
+	  done > $(OWN_CHECKS_DIR)/summary.txt; } & checks=$$!; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full || status=1; \
+	wait $$checks; \
 	for check in $(SIGNOFF_OWN_CHECKS) $(SIGNOFF_DEMOS); do \
-	  make --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
+	  grep -qx "make signoff: $$check passed" $(OWN_CHECKS_DIR)/summary.txt && continue; \
+	  status=1; echo "make signoff: $$check failed"; tail -20 $(OWN_CHECKS_DIR)/$$check.log; \
 	done; \
+	cat $(OWN_CHECKS_DIR)/summary.txt; \
 	exit $$status
 
 # outside CI: Murphi models of the ordering, drain and pick rules, and the
