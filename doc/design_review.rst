@@ -383,9 +383,14 @@ specification, section Model checking.
      - Medium
      - The clustered tree and tclk's own tree brought the two fast trees'
        tclk means within 3 ps at FF, and a stage after the tree puts buffers
-       ahead of the earlier tree's test gate if they part. Global routing
-       ended with no overflow.
-     - Runs R5 (see Hooghly-MCS runs, record R5)
+       ahead of the earlier tree's test gate if they part. From R7 on, tclk
+       is rebuilt after the tree as one trunk with a buffer beside each test
+       gate, and the stage balances the APB tree too (8 buffers, means
+       within 3.3 ps at FF). Global routing ended with no overflow in R5a,
+       one edge over in R6 and five edges one track over in R7, each with
+       free tracks, and detailed routing was clean in every run.
+     - Runs R5 to R7 (see Hooghly-MCS runs, record Closure after the review
+       of R4)
    * - C-6
      - Run records and the README held figures that no run gives (R3's own
        skew, the grid commit's IR figures, skew for every corner from SS
@@ -427,8 +432,14 @@ specification, section Model checking.
        (traces identical, not proved by a tool); the interface specifies no
        response to a write-data beat without a credit (9); 5 and 8 change
        only when the odd write-buffer macros are read, never a port; 15
-       needs three slot releases in flight, where two at most occur. The
-       row stays pending with these reasons. No design or draw change.
+       needs three slot releases in flight, where two at most occur. A
+       fourth attempt, a testbench check of the write-buffer macros' read
+       enables and read edge against the read schedule of Hooghly-MCS
+       specification, section Data paths, caught 5 and 8 (27 of 30 in a
+       run of bench, coverage and mutants), but it binds a monitor inside
+       the design, which the sign-off design check fails (bench/inside), so
+       it is not kept. The row stays pending with these reasons. No design
+       or draw change.
      - Sign-off mutants (listed miss)
    * - C-10
      - Shift mode of the fclk domain was not exercised by the testbench.
