@@ -6,13 +6,15 @@ Hooghly-MCS is placed 24 times on the chip, once for each DDR5 subchannel. Each
 instance is one hard block with its DFI pins on the south edge facing the PHY,
 its mesh pins on the north edge, and its APB, test and reset pins on the west
 edge. The ports and protocols are specified in Hooghly-MCS interface. The
-closing layout is run R5, and every figure below names the run that made it.
+closing layout is run R7, and every figure below names the run that made it.
+R5b, R6 and R7 share the floorplan, placement and scan chains, and differ
+from the clock tree on, so pins, macros and chains are the same in all three.
 
 
 Pins
 ====
 
-The pins of R5 are listed in its hand-off figures, which ``make handoff``
+The pins of R7 are listed in its hand-off figures, which ``make handoff``
 writes from the final layout. Every signal pin is a rectangle 0.024 um wide
 and 0.084 um deep at the die edge. Positions are pin centres in block
 coordinates, x along the north and south edges and y along the west edge.
@@ -23,7 +25,7 @@ everywhere. The delays count from the reference register of section Boundary
 timing. The derivation of the budgets is given in Hooghly-MCS specification,
 section Timing budgets.
 
-.. list-table:: Pin groups of R5
+.. list-table:: Pin groups of R7
    :header-rows: 1
    :widths: 24 8 7 7 20 12 11 11
 
@@ -129,7 +131,7 @@ The resets and the capture requests are asynchronous and are synchronized
 inside the block. ``test_mode`` is static, and ``test_scan_en`` changes only
 while tclk is stopped (section Test), so neither has a budget.
 
-.. list-table:: North edge of R5, M5
+.. list-table:: North edge of R7, M5
    :header-rows: 1
    :widths: 34 12 10 44
 
@@ -198,7 +200,7 @@ while tclk is stopped (section Test), so neither has a budget.
      - 320
      - 101.868 to 230.796
 
-.. list-table:: South edge of R5, M5
+.. list-table:: South edge of R7, M5
    :header-rows: 1
    :widths: 34 12 10 44
 
@@ -251,7 +253,7 @@ while tclk is stopped (section Test), so neither has a budget.
      - 160
      - 101.868 to 227.724
 
-.. list-table:: West edge of R5, M4
+.. list-table:: West edge of R7, M4
    :header-rows: 1
    :widths: 34 12 10 44
 
@@ -391,14 +393,14 @@ pin.
 Clock insertion
 ---------------
 
-The insertion delay from each clock pin to the registers of R5 was taken by
+The insertion delay from each clock pin to the registers of R7 was taken by
 the timer on the routed layout, in one run for each mode and corner, and is
-listed in R5's hand-off figures. Early and late are derated, and the mean
+listed in R7's hand-off figures. Early and late are derated, and the mean
 lies midway between them. The mean is the arrival that the port budgets
 count from (section Boundary timing), and the chip balances its own clock
 tree against it.
 
-.. list-table:: Insertion delay of R5, early / mean / late (ps)
+.. list-table:: Insertion delay of R7, early / mean / late (ps)
    :header-rows: 1
    :widths: 10 8 10 24 24 24
 
@@ -411,57 +413,57 @@ tree against it.
    * - func
      - mclk
      - 12,119
-     - 223.8 / 252.4 / 287.6
-     - 167.2 / 188.4 / 213.9
-     - 135.6 / 152.9 / 173.5
+     - 223.3 / 251.6 / 287.2
+     - 167.0 / 188.0 / 213.7
+     - 135.2 / 152.5 / 172.9
    * - func
      - fclk
      - 3,496
-     - 217.7 / 242.5 / 285.6
-     - 163.5 / 181.8 / 212.7
-     - 133.0 / 148.1 / 172.2
+     - 215.5 / 240.2 / 283.3
+     - 161.5 / 180.0 / 211.0
+     - 131.2 / 146.6 / 170.7
    * - func
      - pclk
      - 272
-     - 108.9 / 121.1 / 133.3
-     - 80.8 / 90.3 / 99.8
-     - 65.2 / 73.4 / 81.5
+     - 111.0 / 123.1 / 134.9
+     - 82.1 / 91.7 / 100.9
+     - 66.2 / 74.4 / 82.2
    * - shift
      - tclk
      - 15,855
-     - 311.8 / 344.8 / 392.4
-     - 230.5 / 256.1 / 289.4
-     - 182.7 / 206.5 / 231.5
+     - 262.2 / 303.3 / 353.6
+     - 196.7 / 227.6 / 260.3
+     - 160.1 / 185.5 / 209.7
    * - shift
      - mclk
      - 12,119
-     - 245.5 / 262.5 / 279.7
-     - 181.4 / 193.7 / 206.1
-     - 143.6 / 153.2 / 162.8
+     - 244.9 / 261.6 / 278.7
+     - 180.9 / 193.0 / 205.2
+     - 143.1 / 152.5 / 162.1
    * - shift
      - fclk
      - 3,496
-     - 236.7 / 252.4 / 268.2
-     - 175.2 / 186.7 / 198.2
-     - 138.6 / 147.6 / 156.5
+     - 235.8 / 251.5 / 267.1
+     - 174.5 / 185.8 / 197.2
+     - 137.9 / 146.7 / 155.6
    * - capture
      - mclk
      - 12,119
-     - 223.8 / 252.4 / 287.6
-     - 167.2 / 188.4 / 213.9
-     - 135.6 / 152.9 / 173.5
+     - 223.3 / 251.6 / 287.2
+     - 167.0 / 188.0 / 213.7
+     - 135.2 / 152.5 / 172.9
    * - capture
      - fclk
      - 3,496
-     - 217.7 / 242.5 / 285.6
-     - 163.5 / 181.8 / 212.7
-     - 133.0 / 148.1 / 172.2
+     - 215.5 / 240.2 / 283.3
+     - 161.5 / 180.0 / 211.0
+     - 131.2 / 146.6 / 170.7
    * - capture
      - tclk
      - 15,855
-     - 314.0 / 339.8 / 365.6
-     - 230.5 / 249.7 / 268.9
-     - 182.7 / 198.1 / 213.5
+     - 306.9 / 330.4 / 353.6
+     - 225.1 / 242.9 / 260.3
+     - 178.0 / 192.5 / 206.6
 
 tclk reaches no register in func, and pclk none in shift and capture, because
 the APB clock mux selects tclk whenever ``test_mode`` is high. In shift the
@@ -474,10 +476,10 @@ Boundary timing
 
 Each port delay counts from the clock pin of a reference register, the
 register of the port's clock whose arrival lies nearest the mean insertion.
-The timer picked these registers on R5's routed layout, and the constraints
+The timer picked these registers on R7's routed layout, and the constraints
 of each mode in the hand-off views name them:
 
-.. list-table:: Boundary timing of R5
+.. list-table:: Boundary timing of R7
    :header-rows: 1
    :widths: 10 16 8 12 22 32
 
@@ -491,54 +493,54 @@ of each mode in the hand-off views name them:
      - APB
      - pclk
      - 0 / 4,500
-     - 121.1 / 90.3 / 73.4
-     - ``u_apb_registers.read_data_q[22]$_SDFF_PP0_``
+     - 123.1 / 91.7 / 74.4
+     - ``u_apb_registers.programmed_q[56]$_DFFE_PP_``
    * - func
      - DFI
      - mclk
      - 0 / 330
-     - 252.4 / 188.4 / 152.9
-     - ``u_command_path.u_row_predictor.keep_open[43]$_DFFE_PP_``
+     - 251.6 / 188.0 / 152.5
+     - ``u_command_path.u_write_queue.u_core.payload[0][3]$_DFFE_PP_``
    * - func
      - Mesh
      - fclk
      - 0 / 360
-     - 242.5 / 181.8 / 148.1
-     - ``u_request_ingress.free_slot_q[49][1]$_DFFE_PP_``
+     - 240.2 / 180.0 / 146.6
+     - ``u_request_fifo.u_fifo.memory[10][28]$_DFFE_PP_``
    * - shift
      - APB, DFI, mesh and scan ports
      - tclk
      - 0 / 4,500
-     - 344.8 / 256.1 / 206.5
-     - ``u_command_path.u_read_queue.u_core.line[3][22]$_DFFE_PP_``
+     - 303.3 / 227.6 / 185.5
+     - ``u_command_path.u_bank_state.group_write_timer[0][7][5]$_DFF_P_``
    * - capture
      - APB
      - tclk
      - 0 / 4,500
-     - 339.8 / 249.7 / 198.1
-     - ``u_apb_registers.read_data_q[22]$_SDFF_PP0_``
+     - 330.4 / 242.9 / 192.5
+     - ``u_apb_registers.programmed_q[56]$_DFFE_PP_``
    * - capture
      - DFI
      - mclk
      - 0 / 330
-     - 252.4 / 188.4 / 152.9
-     - ``u_command_path.u_row_predictor.keep_open[43]$_DFFE_PP_``
+     - 251.6 / 188.0 / 152.5
+     - ``u_command_path.u_write_queue.u_core.payload[0][3]$_DFFE_PP_``
    * - capture
      - Mesh
      - fclk
      - 0 / 360
-     - 242.5 / 181.8 / 148.1
-     - ``u_request_ingress.free_slot_q[49][1]$_DFFE_PP_``
+     - 240.2 / 180.0 / 146.6
+     - ``u_request_fifo.u_fifo.memory[10][28]$_DFFE_PP_``
 
 Inputs and outputs of an interface share the same delays and reference.
 
 Seen from the block's clock pin, every budget is later by the insertion to
 the reference register, which is about the mean of its mode and corner. In
 func at SS, for example, data launched by an fclk edge must reach a mesh input
-no sooner than 242.5 ps and no later than 602.5 ps (242.5 + 360) after that
+no sooner than 240.2 ps and no later than 600.2 ps (240.2 + 360) after that
 edge at the fclk pin. A DFI output launched by an mclk edge changes no sooner
-than 252.4 ps after that edge at the mclk pin, and is valid by 730.4 ps
-(252.4 + 833 - 330, less 25 ps of clock uncertainty). The chip keeps to the
+than 251.6 ps after that edge at the mclk pin, and is valid by 729.6 ps
+(251.6 + 833 - 330, less 25 ps of clock uncertainty). The chip keeps to the
 budgets when it clocks its own registers on each interface at the reference
 register's arrival, that is when it balances its tree to the mean insertion
 at the block's clock pin. Any offset between the two comes out of the chip's
@@ -667,50 +669,102 @@ delays each high phase at the root equals that of the pin driving it (417
 of 833 ps on mclk, 357 of 714 ps on fclk, 5 ns of tclk). The testbench does
 not measure latencies. Those in the tables above are counted from the RTL.
 
-Run R4 gave the same result for both controllers cut out of the routed
-netlist, also without delays (Hooghly-MCS runs, record RTL freeze and whole
-sign-off).
+Run R7 gave the same result for both controllers cut out of the routed
+netlist without delays (``make clocksim-netlist``).
 
-The same two cuts were then simulated once with the delays of R4's routed
-layout, at SS, TT and FF, outside the make targets. The timer wrote an SDF
-from the routed database and its extracted SPEF under the func constraints,
-the SDF was reduced to the cells of each cut, and a copy of the testbench
-annotated the controller under test with it. Timing checks were off, because
-the first synchronizer stages are meant to see their input change near an
-edge. Both controllers passed at every corner with the counts above, no
-short or malformed phase, no unknown level and the same settling. In func the
-delay from the pin to the root and the high phase at the root were:
+``make clocksim-routed`` simulates the same two cuts with the delays of the
+routed layout, at SS, TT and FF under the func and the shift constraints, in
+12 runs. For each corner and mode the timer reads that corner's Liberty, the
+final database, that corner's SPEF and the mode's constraints as they stand
+after clock tree synthesis, with the clocks propagated, and writes an SDF of
+the whole block. Every corner and mode has a session of its own, because with
+several corners loaded the fast view takes slow delays. The OCV derates are
+taken off before the SDF is written, so that the delays are those of the
+corner, as in the clock-tree check. Arcs that the mode's case analysis holds
+constant are written with their delays too, because they would otherwise be
+written as zero.
+
+The SDF is then reduced to the cells and wires of each cut, with the block's
+pins renamed to the controller's ports. Of each early and late pair the late
+value is kept, and the timing checks are left out. The testbench annotates
+the controller under test and the three power-up controllers when it is
+compiled with ``CLOCK_SIM_SDF`` defined and given the file as ``+sdf=FILE``.
+Without the define it runs without delays, as before. Timing checks are off,
+because the first synchronizer stages are meant to see their input change
+near an edge. A run fails if a cell of the cut has no delay or a zero delay,
+if the simulator cannot read or place an entry of the file, or if the root
+does not lag the pins. The SDFs, the reduced files and the logs are written
+to ``build/checks/clock_controller_routed``.
+
+In each run the testbench also measures the delay to the root from the
+functional pin in the func windows and from tclk in the shift windows, and
+the high phase at the root in both. Both controllers passed at every corner
+and in both modes with the counts above, no short or malformed phase, no
+unknown level and the same settling. The func and the shift SDF gave the same
+clock delays, so one row is given for each corner. The figures are those of
+run R7.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - mclk rise / fall (ps)
-     - mclk high phase (ps)
-     - fclk rise / fall (ps)
-     - fclk high phase (ps)
+     - Clock
+     - Pin to root, rise / fall (ps)
+     - High phase at the root (ps)
+     - tclk to root, rise / fall (ps)
+     - tclk high phase at the root (ps)
    * - SS
-     - 77 / 83
-     - 423
-     - 77 / 82
-     - 362
+     - mclk
+     - 78.7 / 83.6
+     - 421.9
+     - 132.8 / 136.3
+     - 5003.5
+   * - SS
+     - fclk
+     - 77.6 / 82.5
+     - 361.9
+     - 124.9 / 128.3
+     - 5003.4 to 5003.5
    * - TT
-     - 54 / 57
-     - 420
-     - 53 / 56
-     - 360
+     - mclk
+     - 54.9 / 57.7
+     - 419.8 to 419.9
+     - 96.8 / 100.0
+     - 5003.2
+   * - TT
+     - fclk
+     - 54.3 / 57.1
+     - 359.8
+     - 90.3 / 93.1
+     - 5002.8
    * - FF
-     - 42 / 44
-     - 419
-     - 40 / 43
-     - 360
+     - mclk
+     - 42.4 / 43.9
+     - 418.5
+     - 77.2 / 79.9
+     - 5002.6
+   * - FF
+     - fclk
+     - 42.0 / 43.4
+     - 358.4 to 358.5
+     - 71.4 / 73.4
+     - 5002.0
 
-The rise delays agree with the controller delays of R4's clock-tree check
-(77.4, 54.3 and 42.1 ps on mclk, 77.3, 53.4 and 41.3 ps on fclk). The tclk
-path was annotated with func slews at its port, so no shift figure is given
-from this trial. The whole tree below the root was not simulated with
-delays. Its pulse widths rest on the sign-off pulse-width checks, whose
-smallest margin in R4 was 269 ps at SS (func and capture) and 275 ps (shift).
+The rise delays agree with the controller delays of the clock-tree check on
+the same layout to within 0.1 ps, in func for the functional pins and in
+shift for tclk.
+
+``make clocksim-routed-demo`` sets the rise through the root cell of mclk,
+from the functional gate, to 250 ps in the TT file. Every functional high
+phase at the root then lasts about 187.8 ps, under 0.4 of the period, and the
+target passes only when the run fails with short phases.
+
+The cell models have inertial delays, so a pulse narrower than a cell's delay
+is absorbed by that cell in the simulation and never reaches the root. Such a
+pulse lies far below the shortest phase that the testbench accepts. The tree
+below the root was not simulated with delays. Its pulse widths rest on the
+sign-off pulse-width checks, whose smallest margin in run R7 was 272.6 ps
+at SS in every mode.
 
 
 Resets
@@ -822,7 +876,7 @@ site grid. That gives a core of 237.924 x 119.070 um (28,329.6 um2). The die
 adds a margin of 2.16 um on each side, and its width is then rounded up from
 242.244 um to 242.272 um, the next width at which the east edge lies as far
 past the last M7 track (0.016 um) as the west edge lies before the first. The
-extra 0.028 um goes to the east margin. R5 was built on this outline.
+extra 0.028 um goes to the east margin. R5a to R7 were built on this outline.
 
 .. list-table::
    :header-rows: 1
@@ -848,9 +902,9 @@ above or below the logic and macro pair that uses them. Signals use M1 to
 M7.
 
 .. figure:: images/layout_large.png
-   :alt: layout of run R5 with the predictor, read-buffer and write-buffer macros and the pin groups
+   :alt: layout of run R7 with the predictor, read-buffer and write-buffer macros and the pin groups
 
-   Final layout of run R5 with its macros and pin groups.
+   Final layout of run R7 with its macros and pin groups.
 
 Reserved M7 tracks
 ------------------
@@ -861,7 +915,7 @@ k = 1, 4, 7, ... 3784, 1,262 tracks in all. It places no wire or via on them,
 and its LEF view leaves them free of obstruction, so the chip can route its
 mesh over the block there. A track k lands on track 3785 - k when the block
 is mirrored about its vertical axis, so an MY copy reserves the same set and
-the same placement grid holds for both orientations. In R5 the abstract opens
+the same placement grid holds for both orientations. In R7 the abstract opens
 the 1,262 tracks, and all 7,081 M7 shapes of the block lie between them.
 
 Macros
@@ -869,12 +923,12 @@ Macros
 
 The block contains 24 macros, four fakeram7_256x32 (8.36 x 42 um) for the row
 predictor and twenty fakeregfile_64x64 (8.36 x 28 um) for the read and write
-buffers. The table gives their places in R5 from its hand-off figures, in
+buffers. The table gives their places in R7 from its hand-off figures, in
 block coordinates of an R0 copy. The keep-out columns give the clear distance
 from each side of the macro to the nearest standard-cell row, macro or core
 edge (0 where the macro abuts another macro or the core edge).
 
-.. list-table:: Macros of R5
+.. list-table:: Macros of R7
    :header-rows: 1
    :widths: 38 8 9 9 9 9 18
 
@@ -1064,7 +1118,7 @@ Supply
 ------
 
 The supply pins are the block's M9 straps, 1.6 um wide at a pitch of 10.8 um
-for each rail, VSS from x = 7.16 um and VDD from x = 12.56 um. In R5 each
+for each rail, VSS from x = 7.16 um and VDD from x = 12.56 um. In R7 each
 rail has 22 straps, with centres from 7.160 to 233.960 um (VSS) and from
 12.560 to 239.360 um (VDD).
 
@@ -1073,7 +1127,7 @@ alternating VDD and VSS every 10 um, so that each rail has a strap every
 20 um (VDD at y = 10, 30, ... 110 um and VSS at y = 20, 40, ... 120 um in
 block coordinates), and must join each of them to every M9 strap of its own
 rail where it crosses it. The block's static IR-drop limit is 2% per rail
-under that feed. Run R6 measured 1.25% on VDD and 1.68% on VSS under
+under that feed. Run R7 measured 1.25% on VDD and 1.59% on VSS under
 exactly those feed points (an estimate, as the macros have typical views
 only). The chip's own drop down to the M9 straps adds to the
 block's and must be budgeted at the chip level.
@@ -1086,8 +1140,8 @@ the macros have typical views only. Run R4 measured 76.2 mW on the
 testbench's workload run in func at TT: 36.0 mW in the macros, 24.2 mW in the
 registers, 9.8 mW in the clock tree and 6.2 mW in the other logic. The
 activity came from a simulation without cell delays, so glitch power is left
-out, and the figure is an estimate. Run R6 measured 78.7 mW on the same
-workload, 36.0 mW of it in the macros (estimate).
+out, and the figure is an estimate. Runs R6 and R7 measured 78.7 mW and
+78.6 mW on the same workload.
 
 
 Test
@@ -1158,12 +1212,12 @@ purpose.
 Scan chains
 -----------
 
-R5 has 16 chains, each within one clock domain, so no lockup latch is needed.
+R7 has 16 chains, each within one clock domain, so no lockup latch is needed.
 Chain N runs from ``test_scan_in[N]`` to ``test_scan_out[N]``. The lengths are
-those of R5's chain file, which lists the flops of each chain in order from
+those of R7's chain file, which lists the flops of each chain in order from
 the scan-in.
 
-.. list-table:: Scan chains of R5
+.. list-table:: Scan chains of R7
    :header-rows: 1
    :widths: 16 16 20 24 24
 
@@ -1198,11 +1252,11 @@ the scan-in.
      - ``test_scan_in[15]``
      - ``test_scan_out[15]``
 
-The chains hold 15,718 flops, which are all the scan flops of R5's routed
+The chains hold 15,718 flops, which are all the scan flops of R7's routed
 netlist. The netlist has 145 other flops, and these, the clock-gate latches
 and the macros are off the chains:
 
-.. list-table:: Off the chains in R5
+.. list-table:: Off the chains in R7
    :header-rows: 1
    :widths: 30 22 48
 
@@ -1239,15 +1293,14 @@ The scan capture simulation (``make scan-capture``) runs this sequence on the
 final netlist for mclk and fclk, and compares the unloaded chains with a
 functional simulation of the same netlist. ``make scan-capture-demos`` shows
 it failing on a controller that passes three pulses and on a chain cut at its
-middle. The sequence was checked this way on R4's routed netlist, whose chains
-have the lengths of R5's.
+middle. Both passed in this way on R7's routed netlist.
 
 
 Hand-off views
 ==============
 
 ``make handoff`` builds these views from the routed database into
-``build/handoff``. The views listed are those of R5.
+``build/handoff``. The views listed are those of R7.
 
 .. list-table::
    :header-rows: 1
@@ -1271,7 +1324,7 @@ Hand-off views
    * - SPEF
      - ``hooghly_mcs_<corner>.spef`` for SS, TT and FF
      - Extracted parasitics of the routed block. The kit has one set of
-       extraction rules, so the three files of R5 are identical.
+       extraction rules, so the three files of R7 are identical.
    * - SDC
      - ``hooghly_mcs_<mode>.sdc`` for func, shift and capture
      - Each mode's constraints as the timer reads them on the final layout,
@@ -1297,9 +1350,9 @@ and are given in section Clock controllers.
 
 The LEF and the nine Liberty files are committed under ``handoff/``, and every
 whole sign-off run rebuilds them and compares the result with the committed
-copies. The committed copies are those of R5.
+copies. The committed copies are those of R7.
 
 ``make pictures`` draws the pictures of the final layout into
 ``doc/images``: ``layout_large.png`` (the macros and pin groups) and
 ``clock_tree_mclk.png`` and ``clock_tree_fclk.png`` (each fast clock's tree
-over the macros). Those in the repository are of R5.
+over the macros). Those in the repository are of R7.

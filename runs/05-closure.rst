@@ -158,13 +158,95 @@ The worst setup path is now the read buffer's write enable into macro 9
 cells over R4, so the block is 18% over the planned 85,000.
 
 The own clock-tree check fails on fclk insertion in shift mode at SS, 385.2
-ps against 380. The tree builder now gives tclk, which reaches only the two
-test gates and the APB clock mux, up to eight levels of buffers (nine
-buffers, against five in R4), and tclk arrives at the fclk controller's
-output 179 ps after the pin, against 80 ps for fclk in func. The fix is to
-drive the three tclk sinks from one root buffer after the tree is built. It
-is not yet in the flow, and stands in the pending list.
+ps against 380, and tclk arrives at the fclk controller's output 179 ps
+after the pin, against 80 ps for fclk in func. The tree builder gave tclk,
+which reaches only the two test gates and the APB clock mux, nine buffers
+(five in R4). Three stand ahead of each test gate: the root at the tclk pin
+drives 71 um of wire to an x4 buffer, which drives 72 um to the two leaves,
+and the mclk leaf drives another 42 um to its gate. The other five delay the
+APB mux, which stands beside the root, to match the latency below the test
+gates, and hang on the fclk gate's leaf. (An earlier version of this record
+said eight levels ahead of the test gates; the tree was traced again for
+R7.)
 
 The project's own checks on R6: SLVT 7.0%, layout area, scan shift, scan
 capture in both fast domains, clock controller on the netlist and on RTL,
 read latency 4 mclk and the X check all pass.
+
+R7
+--
+
+After the tree is built, tclk is rebuilt as one trunk: the root buffer at the
+tclk pin drives the APB clock mux beside it and two x6 buffers, one beside
+each test gate. The balance stage then brings the mean tclk arrival of the
+APB registers to that of mclk at FF (8 buffers ahead of the mux, -1.0 ps)
+and leaves fclk 3.3 ps ahead. The rest of the flow is R6's, rebuilt from the
+tree on (commit 073ea0a). The flow ran twice from the tree at 8 threads and
+gave the same final DEF both times.
+
+At placement estimates, tclk reached the fclk test gate at SS in 80 ps,
+against 127 ps on R6's tree. On the routed layout the own clock-tree check
+reads::
+
+    PASS  mclk shift   SS: 12089 registers and 24 macros on tclk, insertion 340.2 ps (limit 380; 132.7 to the controller output)
+    PASS  fclk shift   SS: 3470 registers and 20 macros on tclk, insertion 329.9 ps (limit 380; 124.8 to the controller output)
+    CLOCK_TREE PASS
+
+Global routing ended with five edges one track over the adjusted capacity,
+all with free tracks, and the router left no violation. The flow's own check
+of the routed layout gave setup +36.1 ps and hold +9.3 ps, against sign-off's
++43.5 ps and +9.0 ps. The whole sign-off ran with ``signoff run
+signoff/hooghly_mcs.toml --record -j 8`` on commit f74662b in 109 minutes.
+
+::
+
+    | figure                        | R6                        | R7                         |
+    |-------------------------------|---------------------------|----------------------------|
+    | setup, sign-off (func SS)     | +28.2 ps                  | +43.5 ps                   |
+    | setup, sign-off (shift SS)    | +215.0 ps                 | +219.0 ps                  |
+    | hold, sign-off (FF)           | +9.2 ps                   | +9.0 ps                    |
+    | flow's own setup / hold       | +26.2 / +9.5 ps           | +36.1 / +9.3 ps            |
+    | global route overflow         | 1 edge, one track         | 5 edges, one track each    |
+    | insertion, shift (SS)         | mclk 379.5, fclk 385.2 ps | mclk 340.2, fclk 329.9 ps  |
+    | insertion, func (SS)          | mclk 287.2, fclk 285.6 ps | mclk 286.1, fclk 282.7 ps  |
+    | clock skew, own check (SS)    | mclk 21.9, fclk 26.5 ps   | mclk 21.2, fclk 26.0 ps    |
+    | IR drop VDD / VSS             | 1.25% / 1.68%             | 1.25% / 1.59%              |
+    | power (workload, TT)          | 78.7 mW                   | 78.6 mW                    |
+    | placed cells / SLVT           | 100,658 / 7.0%            | 100,376 / 6.2%             |
+    | wire length                   | 614,450 um                | 602,902 um                 |
+
+The whole run reported, in order::
+
+    PASS  lock, rebuilt (10 of 10), placement, size, grid, structure, design,
+          crossings, lvs, equiv, bench (18 of 18), rtl, parasitics,
+          electrical (28 of 28), slack (54 of 54), corners, macros, routing,
+          coverage, power, gatesim (24 of 24), ir, drc (3 of 3)
+    OPEN  mutants      1 of 2 items passed, 3149 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught
+    PASS  exceptions, clocks (27 of 27), sdc (32 of 32), constrained (26 of 26),
+          goals (2 of 2), faults (5 of 5)
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN hooghly_mcs (not signed off): 29 passed; open: mutants
+
+The worst setup path at SS is now the bank timers into the write queue's
+column-ready vector, the pick loop's logic (+43.5 ps). The smallest pulse-width margin at
+SS was 272.6 ps in every mode. In shift at SS the APB registers' tclk
+arrival lies 28.7 ps from the mean of the port registers, against a bound of
+500 ps.
+
+The project's own checks on R7, each run as ``make signoff`` runs it: clock
+tree (skew, insertion and clock slew at every corner and mode), SLVT 6.2%,
+layout area (100,376 placed cells, 69.7% of the core), scan shift of the 16
+chains, clock controllers on the netlist and on RTL, the controllers with the
+routed delays (12 runs), scan capture in both fast domains, read latency 4
+mclk and the X check all pass. The demonstrations (final checks, X
+injection, floorplan, scan capture, routed controller) each saw their check
+fail.
+
+The mutant bar stays at 25 of 30. A testbench check of the write-buffer
+macros' read enables and read edge against the read schedule of Hooghly-MCS
+specification, section Data paths, caught survivors 5 and 8 in a run of
+bench, coverage and mutants (27 of 30), but it binds a monitor to the macro
+model inside the design, which the sign-off design check fails as a bench
+that reaches inside the design. It is not kept, and the pending row records
+it as the fourth attempt.

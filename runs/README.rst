@@ -112,10 +112,18 @@ written in their records, and no report remains to check them against.
      - 1 edge one track over
      - router 0, deck 0 beyond the stock rules
      - 100,658 placed cells, 69.8%
+   * - R7 tclk rebuilt as one trunk after the tree; whole sign-off
+     - GDS, SIGNOFF OPEN, 29 checks passed, mutants open
+     - +43.5 (sign-off)
+     - 0
+     - +9.0
+     - 5 edges one track over
+     - router 0, deck 0 beyond the stock rules
+     - 100,376 placed cells, 69.7%
 
 Records: `first synthesis and queue depth <01-synthesis-and-depth.rst>`_,
 `placed timing <02-placed-timing.rst>`_, `first route and sign-off
 <03-first-route-and-signoff.rst>`_, `RTL freeze and whole sign-off
 <04-rtl-freeze-and-signoff.rst>`_, `closure after the review of R4
 <05-closure.rst>`_. ``signoff.csv`` is written by the sign-off command's
-``--record`` option in run R6.
+``--record`` option in run R7.
