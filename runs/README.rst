@@ -7,9 +7,12 @@ of the two first), hold is the worst hold slack where it was measured.
 Placed figures use ideal clocks. The records below the table give the paths
 or report lines, the cause and the fix.
 
-Reports survive for R4 alone: the sign-off report, the logs of the flow and
+Reports survive for R4, R5b (the sign-off report in part, as the run was
+stopped), R6 and R7: the sign-off report, the logs of the flow and
 the outputs of the project's own checks. The figures of S1 to R3 are as first
-written in their records, and no report remains to check them against.
+written in their records, and no report remains to check them against. The
+layouts of R7 and of a clean-checkout CI run of commit ca9690b gave the same
+final DEF, byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -120,10 +123,18 @@ written in their records, and no report remains to check them against.
      - 5 edges one track over
      - router 0, deck 0 beyond the stock rules
      - 100,376 placed cells, 69.7%
+   * - Release 1.0, make signoff from a clean checkout of f3eea4e
+     - GDS, SIGNOFF OPEN, 30 checks passed, mutants open
+     - +43.5 (sign-off)
+     - 0
+     - +9.0
+     - 5 edges one track over
+     - router 0, deck 0 beyond the stock rules
+     - 100,376 placed cells, 69.7%
 
 Records: `first synthesis and queue depth <01-synthesis-and-depth.rst>`_,
 `placed timing <02-placed-timing.rst>`_, `first route and sign-off
 <03-first-route-and-signoff.rst>`_, `RTL freeze and whole sign-off
 <04-rtl-freeze-and-signoff.rst>`_, `closure after the review of R4
-<05-closure.rst>`_. ``signoff.csv`` is written by the sign-off command's
+<05-closure.rst>`_, `release 1.0 <06-release.rst>`_. ``signoff.csv`` is written by the sign-off command's
 ``--record`` option in run R7.
