@@ -438,9 +438,15 @@ specification, section Model checking.
        specification, section Data paths, caught 5 and 8 (27 of 30 in a
        run of bench, coverage and mutants), but it binds a monitor inside
        the design, which the sign-off design check fails (bench/inside), so
-       it is not kept. The row stays pending with these reasons. No design
-       or draw change.
-     - Sign-off mutants (listed miss)
+       it is not kept. A fifth attempt answers survivor 9 at the ports: the
+       interface specification, section Write data, now states the response
+       that the RTL has given since the freeze to a write-data beat without a
+       credit while no write awaits data (dropped, with later beats still
+       paired into lines), and the hazards run presents such beats and checks
+       the writes and reads that follow. The mutated RTL of survivor 9 then
+       fails the hazards run on the data of the next write. No design or draw
+       change.
+     - Sign-off mutants
    * - C-10
      - Shift mode of the fclk domain was not exercised by the testbench.
      - Low (testbench)

@@ -508,6 +508,13 @@ line bits 639 to 320 (slices 2 and 3). The beats of successive writes come in
 the order of the write requests, first beat then second beat, and may be
 separated by any number of idle cycles. Each beat spends one write-data credit.
 
+A beat without a credit is a protocol error of the mesh. The block takes a
+beat only while some accepted write request still awaits data: a beat
+presented while none does is dropped. It is not written to the write buffer,
+returns no credit and leaves the pairing of later beats into lines as it was.
+A beat without a credit that comes while a write awaits data is taken as that
+write's next beat.
+
 Read return
 -----------
 
