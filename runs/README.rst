@@ -131,10 +131,20 @@ final DEF, byte for byte.
      - 5 edges one track over
      - router 0, deck 0 beyond the stock rules
      - 100,376 placed cells, 69.7%
+   * - R8a testbench step for write-data beats without a credit; lock,
+       design, bench, coverage, mutants and gatesim on 0454e1d with R7's
+       layout
+     - function checks only: 6 passed, mutants 26 of 30 and 18 of 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as R7
 
 Records: `first synthesis and queue depth <01-synthesis-and-depth.rst>`_,
 `placed timing <02-placed-timing.rst>`_, `first route and sign-off
 <03-first-route-and-signoff.rst>`_, `RTL freeze and whole sign-off
 <04-rtl-freeze-and-signoff.rst>`_, `closure after the review of R4
-<05-closure.rst>`_, `release 1.0 <06-release.rst>`_. ``signoff.csv`` is written by the sign-off command's
+<05-closure.rst>`_, `release 1.0 <06-release.rst>`_, `release 1.1 <07-release-1.1.rst>`_. ``signoff.csv`` is written by the sign-off command's
 ``--record`` option in run R7.
