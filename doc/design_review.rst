@@ -429,7 +429,7 @@ specification, section Model checking.
        APPLY in capture mode, and the mesh outputs in shift mode. The whole
        draw stays at 25 of 30. Survivor 11 flips hash bit 0 alike for the
        lookup and both updates, so it relabels counters that reset clears
-       (traces identical, not proved by a tool); the interface specifies no
+       (traces identical, not proved by a tool); the interface then gave no
        response to a write-data beat without a credit (9); 5 and 8 change
        only when the odd write-buffer macros are read, never a port; 15
        needs three slot releases in flight, where two at most occur. A
@@ -444,9 +444,11 @@ specification, section Model checking.
        credit while no write awaits data (dropped, with later beats still
        paired into lines), and the hazards run presents such beats and checks
        the writes and reads that follow. The mutated RTL of survivor 9 then
-       fails the hazards run on the data of the next write. No design or draw
-       change.
-     - Sign-off mutants
+       fails the hazards run on the data of the next write, and run R8a
+       caught 26 of 30 (18 of 20 in control logic), which meets the bar.
+       Survivors 5, 8, 11 and 15 stand, for the reasons above. No design or
+       draw change.
+     - Sign-off mutants (R8a)
    * - C-10
      - Shift mode of the fclk domain was not exercised by the testbench.
      - Low (testbench)
