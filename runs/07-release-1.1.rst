@@ -46,3 +46,91 @@ the whole draw and 96 and 97 of the control draw, as in R7. The mutant row of
 the pending list was removed with the test, since nothing fails under it.
 The figures of the bench are those of R7 (4 mclk a line, 4.991 mixed), since
 the step is in the hazards run and not in the workload run.
+
+Release run
+-----------
+
+Release 1.1 is commit 1c04eda, tagged ``v1.1``. Its RTL, constraints and flow
+are those of release 1.0; it adds the testbench step above and the interface
+statement that it checks.
+
+The release run cloned the repository at the release commit into an empty
+folder and ran ``make signoff`` there, with nothing carried over: synthesis
+and the flow to GDS, the hand-off views, then the whole sign-off run and,
+beside it, the project's own checks and their demonstrations. It took 112
+minutes: synthesis 2, the flow 11, the hand-off views 7 and the sign-off run
+93. For its first 27 minutes a second whole sign-off run of the main working
+copy ran beside it; that run was stopped when the two together held 42 of the
+machine's 47 GB (see Release bars below). A clean-checkout CI run (below) ran
+beside its sign-off run for 33 minutes. The final DEF was the same, byte for
+byte, as R7's (md5 ef49485a...), and the committed LEF and Liberty passed the
+rebuilt check. The sign-off run reported::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      10 of 10 items passed, 31 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 81 s
+    PASS  size         2 of 2 items passed, 98 s
+    PASS  design       14 of 14 items passed, 106 s
+    PASS  grid         7 of 7 items passed, 128 s
+    PASS  structure    7 of 7 items passed, 131 s
+    PASS  crossings    13 of 13 items passed, 366 s
+    PASS  lvs          7 of 7 items passed, 749 s
+    PASS  macros       11 of 11 items passed, 906 s
+    PASS  equiv        6 of 6 items passed, 972 s
+    PASS  parasitics   3 of 3 items passed, 1356 s
+    PASS  electrical   28 of 28 items passed, 1357 s
+    PASS  slack        54 of 54 items passed, 1363 s
+    PASS  corners      14 of 14 items passed, 1363 s
+    PASS  coverage     3 of 3 items passed, 1661 s
+    PASS  rtl          6 of 6 items passed, 1824 s
+    PASS  bench        18 of 18 items passed, 1914 s
+    PASS  power        5 of 5 items passed, 1930 s
+    PASS  routing      6 of 6 items passed, 2206 s
+    PASS  ir           2 of 2 items passed, 2321 s
+    PASS  gatesim      24 of 24 items passed, 2507 s
+    PASS  drc          3 of 3 items passed, 2514 s
+    PASS  mutants      2 of 2 items passed, 2975 s
+            all: 86.667 % (at least 85), 26 of 30 caught
+            control: 90 % (at least 70), 18 of 20 caught
+    PASS  clocks       27 of 27 items passed, 5514 s
+    PASS  exceptions   3 of 3 items passed, 5514 s
+    PASS  sdc          32 of 32 items passed, 5519 s
+    PASS  constrained  26 of 26 items passed, 5557 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 37 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS hooghly_mcs: 31 passed; not applicable: frozen, antenna, levels
+
+The record check compared the run's figures with ``runs/signoff.csv``, which
+R7 wrote, and all 19 were equal to R7's (setup +43.5 ps, hold +9.0 ps,
+78.573 mW, cell area 13,667 um2, die area 29,894 um2, wire length
+602,900 um, 73,198 cells from synthesis). The project's own checks and
+demonstrations all passed::
+
+    make signoff: final-checks passed
+    make signoff: read-latency passed
+    make signoff: xcheck passed
+    make signoff: clocksim passed
+    make signoff: clocksim-routed passed
+    make signoff: scan-capture passed
+    make signoff: final-check-demos passed
+    make signoff: xcheck-inject passed
+    make signoff: floorplan-check-demo passed
+    make signoff: scan-capture-demos passed
+    make signoff: clocksim-routed-demo passed
+
+The verdict and figures agree with the README of the release commit: its
+table gives R7's figures and R8a's mutant figures, and its status paragraph
+expects no open item. No difference is recorded.
+
+CI on a clean checkout
+----------------------
+
+A clone of commit a9ba285 (the release commit and the C-9 review row) ran
+``.ci/run`` with an empty HOME in 33 minutes and passed: lock, design, bench,
+coverage and mutants (26 of 30 and 18 of 20), the flow to GDS with the same
+final DEF as R7, the slack, DRC, floorplan, early sign-off, equivalence and
+scan shift checks.

@@ -141,6 +141,14 @@ final DEF, byte for byte.
      - not run
      - not run
      - as R7
+   * - Release 1.1, make signoff from a clean checkout of 1c04eda
+     - GDS, SIGNOFF PASS, 31 checks passed, none open
+     - +43.5 (sign-off)
+     - 0
+     - +9.0
+     - 5 edges one track over
+     - router 0, deck 0 beyond the stock rules
+     - 100,376 placed cells, 69.7%
 
 Records: `first synthesis and queue depth <01-synthesis-and-depth.rst>`_,
 `placed timing <02-placed-timing.rst>`_, `first route and sign-off
