@@ -841,6 +841,11 @@ subchannel as lost when the link goes down.
 The mesh must take every read-return beat for which it has given a credit, in
 the cycle it is sent.
 
+The mesh must send no write-data beat without a credit. If it does, the block
+drops a beat that comes while no accepted write awaits data, and takes one
+that comes while a write awaits data as that write's next beat (Hooghly-MCS
+interface, section Write data); the testbench checks the first case.
+
 
 DFI and PHY
 ===========
