@@ -134,3 +134,24 @@ A clone of commit a9ba285 (the release commit and the C-9 review row) ran
 coverage and mutants (26 of 30 and 18 of 20), the flow to GDS with the same
 final DEF as R7, the slack, DRC, floorplan, early sign-off, equivalence and
 scan shift checks.
+
+Release bars: run R8
+--------------------
+
+R8 is ``signoff run --release`` on the main working copy at commit a9ba285
+(the release commit and the C-9 review row; later commits during the run
+changed only the README, runs and documents), with R7's layout and hand-off
+views, at eight cores. The release bars fail any open item. A first start
+beside the release run was stopped after 27 minutes, when the two runs held
+42 of the machine's 47 GB, so as not to lose either to the memory limit; it
+reported nothing beyond passed checks. The second start ran alone, in 102
+minutes::
+
+    PASS  mutants      2 of 2 items passed, 3110 s
+    PASS  clocks       27 of 27 items passed, 5982 s
+    PASS  faults       5 of 5 items passed, 49 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS hooghly_mcs: 31 passed; not applicable: frozen, antenna, levels
+
+Every other check passed as in the release run, and the record check found
+the 19 figures equal to R7's.

@@ -149,6 +149,14 @@ final DEF, byte for byte.
      - 5 edges one track over
      - router 0, deck 0 beyond the stock rules
      - 100,376 placed cells, 69.7%
+   * - R8 signoff run --release on a9ba285 with R7's layout
+     - release bars, SIGNOFF PASS, 31 checks passed, none open
+     - +43.5 (sign-off)
+     - 0
+     - +9.0
+     - as R7
+     - as R7
+     - as R7
 
 Records: `first synthesis and queue depth <01-synthesis-and-depth.rst>`_,
 `placed timing <02-placed-timing.rst>`_, `first route and sign-off
