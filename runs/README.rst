@@ -8,8 +8,9 @@ Placed figures use ideal clocks. The records below the table give the paths
 or report lines, the cause and the fix.
 
 Reports survive for R4, R5b (the sign-off report in part, as the run was
-stopped), R6 and R7: the sign-off report, the logs of the flow and
-the outputs of the project's own checks. The figures of S1 to R3 are as first
+stopped), R6, R7 and the release run of release 1.1: the sign-off report, the
+logs of the flow and the outputs of the project's own checks. For R8a and R8,
+which built no layout, the sign-off report survives. The figures of S1 to R3 are as first
 written in their records, and no report remains to check them against. The
 layouts of R7 and of a clean-checkout CI run of commit ca9690b gave the same
 final DEF, byte for byte.
