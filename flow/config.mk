@@ -69,12 +69,19 @@ export SETUP_MOVE_SEQUENCE = sizeup,swap,vt_swap
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_global_place.tcl
-export PRE_RESIZE_TCL = $(FLOW_DIR)/setup_dont_use.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/pre_resize.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 export SCAN_CHAINS = 16
 export SCAN_CLOCKS = mclk fclk pclk
-export SCAN_ENABLE_FANOUT = 24
-export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
+# The scan enable leaves keep the plan's fanout limit of 32: a leaf drives
+# 32 enable pins (about 30 fF) in a compact patch. BUFx4 gave 146 ps at SS on
+# 36 fF and BUFx8 82 ps (median), near the repair's aim of 90, so the leaves
+# take BUFx12f. Above them, BUFx16f drives 8 loads a net: with 16 over the
+# die the top net read 450 ps, and the repair split half the leaf nets.
+export SCAN_ENABLE_FANOUT = 32
+export SCAN_ENABLE_BUFFER = BUFx12f_ASAP7_75t_R
+export SCAN_ENABLE_TREE_FANOUT = 8
+export SCAN_ENABLE_TREE_BUFFER = BUFx16f_ASAP7_75t_R
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
 export PORT_BUFFER = BUFx4_ASAP7_75t_SL
 

@@ -111,8 +111,11 @@ proc new_net { name } {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
 
-proc new_buffer { name input output x y } {
-  set master [[ord::get_db] findMaster $::env(SCAN_ENABLE_BUFFER)]
+proc new_buffer { name input output x y { cell "" } } {
+  if { $cell eq "" } {
+    set cell $::env(SCAN_ENABLE_BUFFER)
+  }
+  set master [[ord::get_db] findMaster $cell]
   set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
   if { $input != "NULL" } {
     [$buffer findITerm A] connect $input
@@ -202,7 +205,7 @@ set band_height [expr { 10 * $row_height }]
 set tie_net [$block findNet [scan_tie_name]]
 $tie_net setDoNotTouch 0
 set scan_enable [[$block findBTerm test_scan_en] getNet]
-set leaf_buffers {}
+set scan_flops {}
 set chain_index 0
 set record [open $::env(SCAN_CHAIN_FILE) w]
 puts $record "# SDFH flops drive QN only, so each stage shifts out the complement of what it holds"
@@ -243,40 +246,71 @@ dict for {clock count} $shares {
     lassign [port_location $scan_out] x y
     new_buffer "scan_out_buffer_$chain_index" $previous $port_net $x $y
 
-    # scan enable leaves, each on a run of neighbouring flops
-    for { set first 0 } { $first < [llength $chain] } { incr first $::env(SCAN_ENABLE_FANOUT) } {
-      set group [lrange $chain $first [expr { $first + $::env(SCAN_ENABLE_FANOUT) - 1 }]]
-      set leaf_net [new_net "scan_enable_leaf_[llength $leaf_buffers]"]
-      foreach inst $group {
-        set enable [$inst findITerm SE]
-        $enable disconnect
-        $enable connect $leaf_net
-      }
-      lassign [centre $group] x y
-      lappend leaf_buffers [new_buffer "scan_enable_leaf_buffer_[llength $leaf_buffers]" NULL $leaf_net $x $y]
-    }
+    lappend scan_flops {*}$chain
     incr chain_index
   }
 }
 close $record
 
-# scan enable tree, built upwards from the leaves
+# Scan enable tree, built upwards from the leaves. Each level splits its
+# loads in halves across the wider side of their spread until a part holds
+# SCAN_ENABLE_FANOUT at most (SCAN_ENABLE_TREE_FANOUT above the leaves),
+# so that every net of the tree spans a compact patch. Runs of a chain, as R9 grouped the leaves, jump between bands and
+# domains, and the levels above them spanned the die: the transition limit
+# then cost 939 repair buffers on the leaf nets.
+proc location_groups { insts most } {
+  if { [llength $insts] <= $most } {
+    return [list $insts]
+  }
+  set keyed {}
+  set x_min 1e18
+  set x_max -1e18
+  set y_min 1e18
+  set y_max -1e18
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend keyed [list $x $y $inst]
+    set x_min [expr { min($x_min, $x) }]
+    set x_max [expr { max($x_max, $x) }]
+    set y_min [expr { min($y_min, $y) }]
+    set y_max [expr { max($y_max, $y) }]
+  }
+  set axis [expr { $x_max - $x_min >= $y_max - $y_min ? 0 : 1 }]
+  set ordered {}
+  foreach entry [lsort -integer -index $axis $keyed] {
+    lappend ordered [lindex $entry 2]
+  }
+  # halves on a multiple of the fanout, so that the parts come out full
+  set parts [expr { ([llength $ordered] + $most - 1) / $most }]
+  set cut [expr { ($parts / 2) * $most }]
+  return [concat [location_groups [lrange $ordered 0 [expr { $cut - 1 }]] $most] \
+            [location_groups [lrange $ordered $cut end] $most]]
+}
+
+proc enable_level { loads pin name buffer_name cell fanout } {
+  set drivers {}
+  foreach group [location_groups $loads $fanout] {
+    set net [new_net "${name}_[llength $drivers]"]
+    foreach inst $group {
+      [$inst findITerm $pin] connect $net
+    }
+    lassign [centre $group] x y
+    lappend drivers [new_buffer "${buffer_name}_[llength $drivers]" NULL $net $x $y $cell]
+  }
+  return $drivers
+}
+
+foreach inst $scan_flops {
+  [$inst findITerm SE] disconnect
+}
+set leaf_buffers [enable_level $scan_flops SE scan_enable_leaf scan_enable_leaf_buffer \
+  $::env(SCAN_ENABLE_BUFFER) $::env(SCAN_ENABLE_FANOUT)]
 set level 0
 set loads $leaf_buffers
 while { [llength $loads] > 1 } {
   incr level
-  set drivers {}
-  for { set first 0 } { $first < [llength $loads] } { incr first $::env(SCAN_ENABLE_FANOUT) } {
-    set group [lrange $loads $first [expr { $first + $::env(SCAN_ENABLE_FANOUT) - 1 }]]
-    set index [llength $drivers]
-    set net [new_net "scan_enable_${level}_$index"]
-    foreach buffer $group {
-      [$buffer findITerm A] connect $net
-    }
-    lassign [centre $group] x y
-    lappend drivers [new_buffer "scan_enable_buffer_${level}_$index" NULL $net $x $y]
-  }
-  set loads $drivers
+  set loads [enable_level $loads A scan_enable_$level scan_enable_buffer_$level \
+    $::env(SCAN_ENABLE_TREE_BUFFER) $::env(SCAN_ENABLE_TREE_FANOUT)]
 }
 set root_net [new_net "scan_enable_root"]
 [[lindex $loads 0] findITerm A] connect $root_net
