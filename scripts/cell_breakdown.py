@@ -30,7 +30,8 @@ def origin(name):
 CLOCK_ORIGINS = ('clock tree', 'macro_clock_buffer', 'tclk_balance_mclk', 'tclk_balance_pclk',
                  'tclk_balance_fclk', 'tclk_sink_buffer')
 REPAIR_ORIGINS = ('rebuffer', 'load_slew', 'split', 'input', 'output', 'port_buffer', 'scan_enable_buffer',
-                  'scan_enable_leaf_buffer', 'scan_enable_port_buffer', 'scan_in_buffer', 'scan_out_buffer')
+                  'scan_enable_leaf_buffer', 'scan_enable_port_buffer', 'scan_in_buffer', 'scan_out_buffer',
+                  'macro_input_buffer')
 
 
 def power_group(name, master):
