@@ -70,6 +70,7 @@ set pin_groups {
 }
 set placed {}
 set pin_labels {}
+set edge_labels [dict create south {} north {} west {}]
 foreach {label patterns} $pin_groups {
   set low {}
   set high {}
@@ -101,9 +102,18 @@ foreach {label patterns} $pin_groups {
   set high [expr { double($high) / $dbu }]
   set text [format "%s (%s) %.1f-%.1f" $label $layer $low $high]
   set middle [expr { ($low + $high) / 2 }]
+  # a label within 70 um of an earlier one on its edge goes a line further
+  # out, since the mesh control pins lie among the mesh data pins
+  set offset 2
+  foreach earlier [dict get $edge_labels $side] {
+    if { abs($earlier - $middle) < 70 } {
+      incr offset 5
+    }
+  }
+  dict lappend edge_labels $side $middle
   switch $side {
-    south { lappend pin_labels [list $middle [expr { $die_y0 - 2 }] "top center" $text] }
-    north { lappend pin_labels [list $middle [expr { $die_y1 + 2 }] "bottom center" $text] }
+    south { lappend pin_labels [list $middle [expr { $die_y0 - $offset }] "top center" $text] }
+    north { lappend pin_labels [list $middle [expr { $die_y1 + $offset }] "bottom center" $text] }
     west { lappend pin_labels [list [expr { $die_x0 - 1 }] $middle "right center" $text] }
   }
 }
