@@ -466,10 +466,10 @@ specification, section Model checking.
        edge cells, fill, decap and macros aside) exceed 89,000, within 5% of
        the planned 85,000. A demonstration adds 89,001 placed buffers to the
        final DEF and must see the check fail on the count alone. R7's
-       layout fails the bound at 100,376, and R9's at 89,708, which stands
-       in the pending list.
+       layout fails the bound at 100,376 and R9's at 89,708; R10's passes
+       at 87,439.
      - Own layout-area check and its demonstration under make signoff
-       (R9)
+       (R9, R10)
    * - E-2
      - The fclk pin, its controller and every non-data mesh pin stood at
        about x = 60 um on the north edge, while the fclk registers lay at
@@ -483,7 +483,7 @@ specification, section Model checking.
        kept in that channel and up to 8 um under the row. The floorplan
        check asserts at most 50 um from each mesh control pin to the nearest
        register it reaches; R7's placement fails it, and R9's passes at
-       46.4 um. The mean fclk insertion fell by 15 to 27 ps; the setup slack
+       46.4 um (R10's at 46.1 um). The mean fclk insertion fell by 15 to 27 ps; the setup slack
        of the mesh inputs fell by about 20 ps (+45.7 ps on the control
        inputs at SS), for a cause not yet traced. The pin table of the
        integration notes and the LEF follow the new pins.
@@ -519,9 +519,9 @@ specification, section Model checking.
        lines, and the power split in the integration notes was R4's.
      - Low (documents)
      - The README marks every figure through a macro as an estimate, and
-       R9's record quotes the worst paths from its sign-off slack report.
-       The integration notes give the power split of R7's sign-off run,
-       counted by group, in place of R4's, and say that R9 has had no
-       power run yet.
-     - README, R9's record, integration notes (section Power)
+       R9's and R10's records quote the worst paths from their sign-off
+       reports. The integration notes give the power split of R10's
+       sign-off run, counted by group, beside R7's, in place of R4's.
+     - README, the records of R9 and R10, integration notes (section
+       Power)
 

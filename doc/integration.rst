@@ -6,16 +6,17 @@ Hooghly-MCS is placed 24 times on the chip, once for each DDR5 subchannel. Each
 instance is one hard block with its DFI pins on the south edge facing the PHY,
 its mesh pins on the north edge, and its APB, test and reset pins on the west
 edge. The ports and protocols are specified in Hooghly-MCS interface. The
-layout of release 1.1 is run R7; the main branch's layout is run R9, which
-is not signed off yet (Hooghly-MCS runs, record R9). Every figure below names
-the run that made it. R9 moves the fclk pin and the non-data mesh pins
-(section Changes in R9), and its chains follow its own placement.
+layout of release 1.1 is run R7; the main branch's layout is run R10
+(Hooghly-MCS runs, record R10). Every figure below names the run that made
+it. R9 moved the fclk pin and the non-data mesh pins, which R10 keeps, and
+R10's buffering changes the clock insertion and the boundary timing (section
+Changes in R9 and R10). Its chains follow its own placement.
 
 
 Pins
 ====
 
-The pins of R9 are listed in its hand-off figures, which ``make handoff``
+The pins of R10, the same as R9's, are listed in its hand-off figures, which ``make handoff``
 writes from the final layout. Every signal pin is a rectangle 0.024 um wide
 and 0.084 um deep at the die edge. Positions are pin centres in block
 coordinates, x along the north and south edges and y along the west edge.
@@ -26,7 +27,7 @@ everywhere. The delays count from the reference register of section Boundary
 timing. The derivation of the budgets is given in Hooghly-MCS specification,
 section Timing budgets.
 
-.. list-table:: Pin groups of R9
+.. list-table:: Pin groups of R9 and R10
    :header-rows: 1
    :widths: 24 8 7 7 20 12 11 11
 
@@ -132,7 +133,7 @@ The resets and the capture requests are asynchronous and are synchronized
 inside the block. ``test_mode`` is static, and ``test_scan_en`` changes only
 while tclk is stopped (section Test), so neither has a budget.
 
-.. list-table:: North edge of R9, M5
+.. list-table:: North edge of R9 and R10, M5
    :header-rows: 1
    :widths: 34 12 10 44
 
@@ -201,7 +202,7 @@ while tclk is stopped (section Test), so neither has a budget.
      - 320
      - 101.868 to 230.796
 
-.. list-table:: South edge of R7, M5
+.. list-table:: South edge of R7 to R10, M5
    :header-rows: 1
    :widths: 34 12 10 44
 
@@ -254,7 +255,7 @@ while tclk is stopped (section Test), so neither has a budget.
      - 160
      - 101.868 to 227.724
 
-.. list-table:: West edge of R7, M4
+.. list-table:: West edge of R7 to R10, M4
    :header-rows: 1
    :widths: 34 12 10 44
 
@@ -394,14 +395,14 @@ pin.
 Clock insertion
 ---------------
 
-The insertion delay from each clock pin to the registers of R7 was taken by
-the timer on the routed layout, in one run for each mode and corner, and is
-listed in R7's hand-off figures. Early and late are derated, and the mean
+The insertion delay from each clock pin to the registers of R10 was taken
+by the timer on the routed layout, in one run for each mode and corner, and
+is listed in R10's hand-off figures. Early and late are derated, and the mean
 lies midway between them. The mean is the arrival that the port budgets
 count from (section Boundary timing), and the chip balances its own clock
 tree against it.
 
-.. list-table:: Insertion delay of R7, early / mean / late (ps)
+.. list-table:: Insertion delay of R10, early / mean / late (ps)
    :header-rows: 1
    :widths: 10 8 10 24 24 24
 
@@ -414,57 +415,57 @@ tree against it.
    * - func
      - mclk
      - 12,119
-     - 223.3 / 251.6 / 287.2
-     - 167.0 / 188.0 / 213.7
-     - 135.2 / 152.5 / 172.9
+     - 220.7 / 254.2 / 303.7
+     - 167.3 / 189.5 / 225.8
+     - 135.1 / 153.4 / 183.3
    * - func
      - fclk
      - 3,496
-     - 215.5 / 240.2 / 283.3
-     - 161.5 / 180.0 / 211.0
-     - 131.2 / 146.6 / 170.7
+     - 171.5 / 198.1 / 230.8
+     - 128.9 / 147.9 / 173.4
+     - 105.0 / 120.0 / 142.6
    * - func
      - pclk
      - 272
-     - 111.0 / 123.1 / 134.9
-     - 82.1 / 91.7 / 100.9
-     - 66.2 / 74.4 / 82.2
+     - 111.0 / 123.3 / 135.7
+     - 84.7 / 94.2 / 103.4
+     - 70.0 / 77.9 / 85.5
    * - shift
      - tclk
      - 15,855
-     - 262.2 / 303.3 / 353.6
-     - 196.7 / 227.6 / 260.3
-     - 160.1 / 185.5 / 209.7
+     - 265.0 / 315.5 / 373.9
+     - 200.8 / 236.6 / 279.3
+     - 165.0 / 192.7 / 227.5
    * - shift
      - mclk
      - 12,119
-     - 244.9 / 261.6 / 278.7
-     - 180.9 / 193.0 / 205.2
-     - 143.1 / 152.5 / 162.1
+     - 243.9 / 260.3 / 276.8
+     - 180.6 / 192.5 / 204.5
+     - 142.8 / 152.1 / 161.4
    * - shift
      - fclk
      - 3,496
-     - 235.8 / 251.5 / 267.1
-     - 174.5 / 185.8 / 197.2
-     - 137.9 / 146.7 / 155.6
+     - 190.7 / 203.7 / 216.8
+     - 141.1 / 150.6 / 160.0
+     - 111.7 / 119.1 / 126.5
    * - capture
      - mclk
      - 12,119
-     - 223.3 / 251.6 / 287.2
-     - 167.0 / 188.0 / 213.7
-     - 135.2 / 152.5 / 172.9
+     - 220.7 / 254.2 / 303.7
+     - 167.3 / 189.5 / 225.8
+     - 135.1 / 153.4 / 183.3
    * - capture
      - fclk
      - 3,496
-     - 215.5 / 240.2 / 283.3
-     - 161.5 / 180.0 / 211.0
-     - 131.2 / 146.6 / 170.7
+     - 171.5 / 198.1 / 230.8
+     - 128.9 / 147.9 / 173.4
+     - 105.0 / 120.0 / 142.6
    * - capture
      - tclk
      - 15,855
-     - 306.9 / 330.4 / 353.6
-     - 225.1 / 242.9 / 260.3
-     - 178.0 / 192.5 / 206.6
+     - 294.7 / 318.0 / 341.5
+     - 220.3 / 237.8 / 255.1
+     - 177.1 / 191.2 / 205.0
 
 tclk reaches no register in func, and pclk none in shift and capture, because
 the APB clock mux selects tclk whenever ``test_mode`` is high. In shift the
@@ -477,10 +478,10 @@ Boundary timing
 
 Each port delay counts from the clock pin of a reference register, the
 register of the port's clock whose arrival lies nearest the mean insertion.
-The timer picked these registers on R7's routed layout, and the constraints
+The timer picked these registers on R10's routed layout, and the constraints
 of each mode in the hand-off views name them:
 
-.. list-table:: Boundary timing of R7
+.. list-table:: Boundary timing of R10
    :header-rows: 1
    :widths: 10 16 8 12 22 32
 
@@ -494,54 +495,54 @@ of each mode in the hand-off views name them:
      - APB
      - pclk
      - 0 / 4,500
-     - 123.1 / 91.7 / 74.4
-     - ``u_apb_registers.programmed_q[56]$_DFFE_PP_``
+     - 123.3 / 94.2 / 77.9
+     - ``u_apb_registers.programmed_q[171]$_DFFE_PP_``
    * - func
      - DFI
      - mclk
      - 0 / 330
-     - 251.6 / 188.0 / 152.5
-     - ``u_command_path.u_write_queue.u_core.payload[0][3]$_DFFE_PP_``
+     - 254.2 / 189.5 / 153.4
+     - ``u_command_path.u_scheduler.row_fresh[48]$_DFFE_PP_``
    * - func
      - Mesh
      - fclk
      - 0 / 360
-     - 240.2 / 180.0 / 146.6
-     - ``u_request_fifo.u_fifo.memory[10][28]$_DFFE_PP_``
+     - 198.1 / 147.9 / 120.0
+     - ``u_request_ingress.free_slot_q[53][0]$_DFFE_PP_``
    * - shift
      - APB, DFI, mesh and scan ports
      - tclk
      - 0 / 4,500
-     - 303.3 / 227.6 / 185.5
-     - ``u_command_path.u_bank_state.group_write_timer[0][7][5]$_DFF_P_``
+     - 315.5 / 236.6 / 192.7
+     - ``u_write_buffer.g_pair[3].capture_q[11]$_DFF_P_``
    * - capture
      - APB
      - tclk
      - 0 / 4,500
-     - 330.4 / 242.9 / 192.5
-     - ``u_apb_registers.programmed_q[56]$_DFFE_PP_``
+     - 318.0 / 237.8 / 191.2
+     - ``u_apb_registers.programmed_q[171]$_DFFE_PP_``
    * - capture
      - DFI
      - mclk
      - 0 / 330
-     - 251.6 / 188.0 / 152.5
-     - ``u_command_path.u_write_queue.u_core.payload[0][3]$_DFFE_PP_``
+     - 254.2 / 189.5 / 153.4
+     - ``u_command_path.u_scheduler.row_fresh[48]$_DFFE_PP_``
    * - capture
      - Mesh
      - fclk
      - 0 / 360
-     - 240.2 / 180.0 / 146.6
-     - ``u_request_fifo.u_fifo.memory[10][28]$_DFFE_PP_``
+     - 198.1 / 147.9 / 120.0
+     - ``u_request_ingress.free_slot_q[53][0]$_DFFE_PP_``
 
 Inputs and outputs of an interface share the same delays and reference.
 
 Seen from the block's clock pin, every budget is later by the insertion to
 the reference register, which is about the mean of its mode and corner. In
-func at SS, for example, data launched by an fclk edge must reach a mesh input
-no sooner than 240.2 ps and no later than 600.2 ps (240.2 + 360) after that
-edge at the fclk pin. A DFI output launched by an mclk edge changes no sooner
-than 251.6 ps after that edge at the mclk pin, and is valid by 729.6 ps
-(251.6 + 833 - 330, less 25 ps of clock uncertainty). The chip keeps to the
+func at SS in R10, for example, data launched by an fclk edge must reach a
+mesh input no sooner than 198.1 ps and no later than 558.1 ps (198.1 + 360)
+after that edge at the fclk pin. A DFI output launched by an mclk edge
+changes no sooner than 254.2 ps after that edge at the mclk pin, and is
+valid by 732.2 ps (254.2 + 833 - 330, less 25 ps of clock uncertainty). The chip keeps to the
 budgets when it clocks its own registers on each interface at the reference
 register's arrival, that is when it balances its tree to the mean insertion
 at the block's clock pin. Any offset between the two comes out of the chip's
@@ -703,7 +704,8 @@ the high phase at the root in both. Both controllers passed at every corner
 and in both modes with the counts above, no short or malformed phase, no
 unknown level and the same settling. The func and the shift SDF gave the same
 clock delays, so one row is given for each corner. The figures are those of
-run R7.
+run R10. R7's read 132.8 / 136.3 ps from tclk to the mclk root at SS; R9
+added repeaters to the tclk trunk (Hooghly-MCS runs, record R9).
 
 .. list-table::
    :header-rows: 1
@@ -716,40 +718,40 @@ run R7.
      - tclk high phase at the root (ps)
    * - SS
      - mclk
-     - 78.7 / 83.6
+     - 78.6 / 83.5
      - 421.9
-     - 132.8 / 136.3
-     - 5003.5
+     - 148.3 / 152.6
+     - 5004.3
    * - SS
      - fclk
-     - 77.6 / 82.5
-     - 361.9
-     - 124.9 / 128.3
-     - 5003.4 to 5003.5
+     - 78.2 / 83.0
+     - 361.8
+     - 179.9 / 185.9
+     - 5006.0
    * - TT
      - mclk
+     - 54.8 / 57.7
+     - 419.8
+     - 107.6 / 110.6
+     - 5003.0 to 5003.1
+   * - TT
+     - fclk
      - 54.9 / 57.7
-     - 419.8 to 419.9
-     - 96.8 / 100.0
-     - 5003.2
-   * - TT
-     - fclk
-     - 54.3 / 57.1
      - 359.8
-     - 90.3 / 93.1
-     - 5002.8
+     - 133.0 / 137.5
+     - 5004.5
    * - FF
      - mclk
-     - 42.4 / 43.9
+     - 42.3 / 43.8
      - 418.5
-     - 77.2 / 79.9
-     - 5002.6
+     - 85.4 / 87.5
+     - 5002.1
    * - FF
      - fclk
-     - 42.0 / 43.4
-     - 358.4 to 358.5
-     - 71.4 / 73.4
-     - 5002.0
+     - 42.5 / 43.9
+     - 358.4
+     - 107.1 / 110.5
+     - 5003.4
 
 The rise delays agree with the controller delays of the clock-tree check on
 the same layout to within 0.1 ps, in func for the functional pins and in
@@ -764,8 +766,9 @@ The cell models have inertial delays, so a pulse narrower than a cell's delay
 is absorbed by that cell in the simulation and never reaches the root. Such a
 pulse lies far below the shortest phase that the testbench accepts. The tree
 below the root was not simulated with delays. Its pulse widths rest on the
-sign-off pulse-width checks, whose smallest margin in run R7 was 272.6 ps
-at SS in every mode.
+sign-off pulse-width checks, whose smallest margin was 272.6 ps at SS in
+run R7 in every mode, and in run R10 272.6 ps in func and capture and
+282.0 ps in shift.
 
 
 Resets
@@ -908,9 +911,9 @@ above or below the logic and macro pair that uses them. Signals use M1 to
 M7.
 
 .. figure:: images/layout_large.png
-   :alt: layout of run R7 with the predictor, read-buffer and write-buffer macros and the pin groups
+   :alt: layout of run R10 with the predictor, read-buffer and write-buffer macros and the pin groups
 
-   Final layout of run R7 with its macros and pin groups.
+   Final layout of run R10 with its macros and pin groups.
 
 Reserved M7 tracks
 ------------------
@@ -929,7 +932,8 @@ Macros
 
 The block contains 24 macros, four fakeram7_256x32 (8.36 x 42 um) for the row
 predictor and twenty fakeregfile_64x64 (8.36 x 28 um) for the read and write
-buffers. The table gives their places in R7 from its hand-off figures, in
+buffers. The table gives their places in R7 from its hand-off figures, the
+same in R10's, in
 block coordinates of an R0 copy. The keep-out columns give the clear distance
 from each side of the macro to the nearest standard-cell row, macro or core
 edge (0 where the macro abuts another macro or the core edge).
@@ -1126,16 +1130,16 @@ Supply
 The supply pins are the block's M9 straps, 1.6 um wide at a pitch of 10.8 um
 for each rail, VSS from x = 7.16 um and VDD from x = 12.56 um. In R7 each
 rail has 22 straps, with centres from 7.160 to 233.960 um (VSS) and from
-12.560 to 239.360 um (VDD).
+12.560 to 239.360 um (VDD), the same in R10.
 
 The chip must provide horizontal straps over the block on the layer above M9,
 alternating VDD and VSS every 10 um, so that each rail has a strap every
 20 um (VDD at y = 10, 30, ... 110 um and VSS at y = 20, 40, ... 120 um in
 block coordinates), and must join each of them to every M9 strap of its own
 rail where it crosses it. The block's static IR-drop limit is 2% per rail
-under that feed. Run R7 measured 1.25% on VDD and 1.59% on VSS under
-exactly those feed points (an estimate, as the macros have typical views
-only). The chip's own drop down to the M9 straps adds to the
+under that feed. Run R10 measured 1.39% on VDD and 1.56% on VSS under
+exactly those feed points (R7: 1.25% and 1.59%; estimates, as the macros
+have typical views only). The chip's own drop down to the M9 straps adds to the
 block's and must be budgeted at the chip level.
 
 Power
@@ -1143,41 +1147,54 @@ Power
 
 For power and IR analysis each of the 24 SRAM macros is taken as 1.5 mW, as
 the macros have typical views only, so every power figure is an estimate.
-The sign-off power run of R7 (func at TT, the testbench's workload run,
-activity from a simulation without cell delays, so glitch power is left
-out) measured 78.6 mW, split by ``scripts/cell_breakdown.py``:
+The sign-off power runs (func at TT, the testbench's workload run, activity
+from a simulation without cell delays, so glitch power is left out) measured
+79.06 mW on R10 and 78.57 mW on R7, split by ``scripts/cell_breakdown.py``:
 
-.. list-table:: Power of R7 on the workload, func at TT
+.. list-table:: Power on the workload, func at TT
    :header-rows: 1
 
    * - Group
-     - Cells
-     - mW
+     - R7 cells
+     - R7 mW
+     - R10 cells
+     - R10 mW
    * - Macros (1.5 mW each)
+     - 24
+     - 36.05
      - 24
      - 36.05
    * - Registers
      - 15,863
      - 24.04
+     - 15,863
+     - 24.13
    * - Clock tree and gates
      - 748
      - 10.58
+     - 726
+     - 10.70
    * - Repair and port buffers
      - 23,504
      - 5.39
+     - 10,501
+     - 5.45
    * - Other logic
      - 57,562
      - 1.88
+     - 56,969
+     - 2.19
    * - Hold cells
      - 2,699
      - 0.64
+     - 3,380
+     - 0.54
 
-R9 has not had a sign-off power run yet.
+Changes in R9 and R10
+---------------------
 
-Changes in R9
--------------
-
-R9 changes these figures of the chip's view of the block, against R7:
+R9 and R10 change these figures of the chip's view of the block, against
+R7:
 
 .. list-table::
    :header-rows: 1
@@ -1185,23 +1202,33 @@ R9 changes these figures of the chip's view of the block, against R7:
    * - Item
      - R7
      - R9
+     - R10
    * - ``fclk`` pin
      - x = 55.980 um
      - x = 163.212 um, over the middle channel of the write-buffer row
+     - as R9
    * - Non-data mesh pins (77)
      - x = 56.076 to 63.372 um
      - x = 153.420 to 173.100 um, around ``fclk``
+     - as R9
    * - Mean fclk insertion, func (SS / TT / FF)
      - 240.2 / 180.0 / 146.6 ps
      - 213.5 / 160.6 / 131.2 ps
+     - 198.1 / 147.9 / 120.0 ps
    * - Mean mclk insertion, func (SS / TT / FF)
      - 251.6 / 188.0 / 152.5 ps
      - 242.5 / 181.7 / 147.9 ps
+     - 254.2 / 189.5 / 153.4 ps
+   * - Mean tclk insertion, shift (SS / TT / FF)
+     - 303.3 / 227.6 / 185.5 ps
+     - 307.2 / 230.9 / 188.5 ps
+     - 315.5 / 236.6 / 192.7 ps
 
 The port budgets are unchanged, and every port still counts from the
 reference register at the mean clock arrival of its clock (section Boundary
 timing), so the chip's mesh and DFI registers see the new means through the
-Liberty views. The data pins, the other edges, the supply straps and the
+Liberty views. The reference registers of R10 differ from R7's (section
+Boundary timing). The data pins, the other edges, the supply straps and the
 outline are unchanged. The insertion figures come from the hand-off figures
 of each run.
 
@@ -1274,12 +1301,12 @@ purpose.
 Scan chains
 -----------
 
-R7 has 16 chains, each within one clock domain, so no lockup latch is needed.
+R10 has 16 chains, each within one clock domain, so no lockup latch is needed.
 Chain N runs from ``test_scan_in[N]`` to ``test_scan_out[N]``. The lengths are
-those of R7's chain file, which lists the flops of each chain in order from
-the scan-in.
+those of R10's chain file, which lists the flops of each chain in order from
+the scan-in; R7's chains had the same lengths.
 
-.. list-table:: Scan chains of R7
+.. list-table:: Scan chains of R10
    :header-rows: 1
    :widths: 16 16 20 24 24
 
@@ -1314,11 +1341,11 @@ the scan-in.
      - ``test_scan_in[15]``
      - ``test_scan_out[15]``
 
-The chains hold 15,718 flops, which are all the scan flops of R7's routed
+The chains hold 15,718 flops, which are all the scan flops of R10's routed
 netlist. The netlist has 145 other flops, and these, the clock-gate latches
 and the macros are off the chains:
 
-.. list-table:: Off the chains in R7
+.. list-table:: Off the chains in R10
    :header-rows: 1
    :widths: 30 22 48
 
@@ -1362,7 +1389,7 @@ Hand-off views
 ==============
 
 ``make handoff`` builds these views from the routed database into
-``build/handoff``. The views listed are those of R7.
+``build/handoff``. The views listed are those of R10.
 
 .. list-table::
    :header-rows: 1
@@ -1386,7 +1413,7 @@ Hand-off views
    * - SPEF
      - ``hooghly_mcs_<corner>.spef`` for SS, TT and FF
      - Extracted parasitics of the routed block. The kit has one set of
-       extraction rules, so the three files of R7 are identical.
+       extraction rules, so the three files of R10 are identical.
    * - SDC
      - ``hooghly_mcs_<mode>.sdc`` for func, shift and capture
      - Each mode's constraints as the timer reads them on the final layout,
@@ -1412,9 +1439,9 @@ and are given in section Clock controllers.
 
 The LEF and the nine Liberty files are committed under ``handoff/``, and every
 whole sign-off run rebuilds them and compares the result with the committed
-copies. The committed copies are those of R7.
+copies. The committed copies are those of R10.
 
 ``make pictures`` draws the pictures of the final layout into
 ``doc/images``: ``layout_large.png`` (the macros and pin groups) and
 ``clock_tree_mclk.png`` and ``clock_tree_fclk.png`` (each fast clock's tree
-over the macros). Those in the repository are of R7.
+over the macros). Those in the repository are of R10.
