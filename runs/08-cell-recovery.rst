@@ -468,8 +468,12 @@ What is open
   hold cells as a whole grew by 916. ``signoff/pending`` lists it under
   ``layout-area``.
 - The power target of 77.0 mW is missed (about 79.2 mW, above).
-- No whole sign-off run of R9 has ended yet, so its verdict and the record
-  check are not known. Release 1.1 stays the signed-off release.
+- No whole sign-off run of R9 had ended when this record was written. The
+  one started on commit 821c609 ended with SIGNOFF FAIL, 29 checks passed:
+  the project's own fault capture_setup_miss no longer failed the placed
+  slack check, since its 60 ps of mclk uncertainty replaced the 25 ps of
+  the constraints and R9's placement leaves about 37 ps. Record R10 takes
+  it up. Release 1.1 stays the signed-off release.
 - The runs R9a to R9k started from R7's netlist and floorplan in a scratch
   copy of the flow with one setting changed each; their figures come from
   the logs of those runs, and the runs themselves are not part of

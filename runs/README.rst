@@ -7,12 +7,16 @@ of the two first), hold is the worst hold slack where it was measured.
 Placed figures use ideal clocks. The records below the table give the paths
 or report lines, the cause and the fix.
 
-Reports survive for R4, R5b (the sign-off report in part, as the run was
-stopped), R6, R7 and the release run of release 1.1: the sign-off report, the
-logs of the flow and the outputs of the project's own checks. For R8a and R8,
-which built no layout, the sign-off report survives. For R9 the logs of the
-flow, the own checks and the report of its sign-off slack and electrical
-run survive; for R9a to R9k, the logs of the flow. The figures of S1 to R3 are as first
+Reports survive for R4, R7 and the release run of release 1.1: the
+sign-off report, the logs of the flow and the outputs of the project's own
+checks. For R5b and R6 only the logs of the flow and of the own checks and
+the sign-off command's summary survive; their sign-off reports and
+databases were deleted for disk space during R10. For R8a and R8, which
+built no layout, the sign-off report survives. For R9 the logs of the flow,
+the own checks and the reports of its sign-off slack and electrical run and
+of its whole sign-off run survive; for R9a to R9k, the logs of the flow.
+For R10 the logs of the flow, the own checks and the report of its whole
+sign-off run survive; for R10a to R10h, the logs of the runs. The figures of S1 to R3 are as first
 written in their records, and no report remains to check them against. The
 layouts of R7 and of a clean-checkout CI run of commit ca9690b gave the same
 final DEF, byte for byte.
@@ -171,19 +175,49 @@ final DEF, byte for byte.
      - not run
      - 84,179 to 92,370 placed cells
    * - R9 placement buffering not kept, setup by sizing, fclk floorplan,
-       clock slew repair; sign-off slack and electrical only
-     - GDS; sign-off slack and electrical passed, SIGNOFF PARTIAL
-     - +24.7 (sign-off) (sign-off)
+       clock slew repair; sign-off slack and electrical, then a whole
+       sign-off run
+     - GDS; slack and electrical passed; the whole run SIGNOFF FAIL on the
+       project's fault capture_setup_miss alone (29 passed)
+     - +24.7 (sign-off)
      - 0
      - +8.0
      - 3 edges one track over
      - router 0
      - 89,708 placed cells, 69.6%
+   * - R10a to R10h placement repair on R9's global placement, one change
+       each (record R10)
+     - placement
+     - not read
+     - not read
+     - not measured
+     - not run
+     - not run
+     - 8,184 to 9,684 repair buffers
+   * - R10 macro input groups, tie groups, scan enable tree by location;
+       whole sign-off run with --record
+     - GDS; SIGNOFF PASS, 30 passed, none open
+     - +32.4 (sign-off)
+     - 0
+     - +6.6
+     - 4 edges one track over
+     - router 0, sign-off 0
+     - 87,439 placed cells, 69.4%; 79.06 mW
+   * - R10 power attempts: power recovery on the global routes, and
+       placement and repair priced for power (record R10)
+     - global route; GDS
+     - +10.9 (flow, priced run)
+     - 0
+     - not measured
+     - not read
+     - not run
+     - 79.43 and 79.65 mW estimated, against 79.63 for R10
 
 Records: `first synthesis and queue depth <01-synthesis-and-depth.rst>`_,
 `placed timing <02-placed-timing.rst>`_, `first route and sign-off
 <03-first-route-and-signoff.rst>`_, `RTL freeze and whole sign-off
 <04-rtl-freeze-and-signoff.rst>`_, `closure after the review of R4
 <05-closure.rst>`_, `release 1.0 <06-release.rst>`_, `release 1.1 <07-release-1.1.rst>`_, `cell and power
-recovery <08-cell-recovery.rst>`_. ``signoff.csv`` is written by the sign-off command's
-``--record`` option in run R7.
+recovery <08-cell-recovery.rst>`_, `second attempt at the cell and power targets
+<09-cell-recovery-2.rst>`_. ``signoff.csv`` is written by the sign-off command's
+``--record`` option in run R10.
