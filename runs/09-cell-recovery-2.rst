@@ -321,13 +321,14 @@ of each layout estimated by the same split from R9's workload activity on
 the router's own extraction or estimate (an estimate that read R9 at
 79.64 mW, 0.46 mW above its sign-off figure):
 
-- Power recovery on the global routes (the router's ``repair_timing
-  -recover_power 100`` with 15 ps of setup kept): 10,150 cells resized,
+- Power recovery on the global routes (``repair_timing -recover_power 100``
+  with a setup margin of 15 ps): 10,150 cells resized,
   3,448 of them down and 3,425 to a higher threshold, for 0.13 mW less
   (79.56 to 79.43 mW, both on estimated wires). Not kept: 0.2%.
-- Placement and repairs priced for power (the router's ``set_power_test
-  -vectorless`` and ``set_opt_config -area_per_power 1`` in every stage,
-  flow rebuilt from the floorplan at 8 threads): the tree fell by 0.76 mW
+- Placement and repairs priced for power, on random input activity, with
+  the router's own power pricing in every stage (its settings in the tools
+  notes), flow rebuilt from the floorplan at 8 threads: the tree fell by
+  0.76 mW
   with the registers lined up for their clocks, but the repair buffers rose
   by 1.42 mW, 79.65 mW in all against 79.63 for R10 on the same estimate,
   and the routed setup slack fell to +10.9 ps. Not kept.
