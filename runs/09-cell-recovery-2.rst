@@ -343,6 +343,42 @@ R4, which had no transition limit of 100 ps. Of the registers, 10,830 load
 only when enabled and draw 15.5 mW; gating their clocks is a change of the
 netlist (synthesis or RTL), which this job leaves frozen.
 
+make signoff from a clean checkout: run R11
+-------------------------------------------
+
+R11 cloned the repository at commit 5d88f8e (the R10 record, with R10's
+figures in ``runs/signoff.csv`` and an empty pending list) into an empty
+folder and ran ``make signoff`` there, with nothing carried over: synthesis
+and the flow to GDS, the hand-off views, then the whole sign-off run and,
+beside it, the project's own checks and their demonstrations. It took 108
+minutes: synthesis 1, the flow 9, the hand-off views 6 and the sign-off run
+about 99, alone on the machine. The final DEF was the same, byte for byte,
+as R10's (md5 59c295e4...), and the committed LEF and Liberty passed the
+rebuilt check. The sign-off run reported::
+
+    PASS  clocks       27 of 27 items passed, 5465 s
+    PASS  faults       5 of 5 items passed, 33 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS hooghly_mcs: 31 passed; not applicable: frozen, antenna, levels
+
+with every other check passing as in R10, and the record check found the 19
+recorded figures equal to R10's. The own checks and demonstrations::
+
+    make signoff: final-checks passed
+    make signoff: read-latency passed
+    make signoff: xcheck passed
+    make signoff: clocksim passed
+    make signoff: clocksim-routed passed
+    make signoff: scan-capture passed
+    make signoff: final-check-demos passed
+    make signoff: xcheck-inject passed
+    make signoff: floorplan-check-demo passed
+    make signoff: scan-capture-demos passed
+    make signoff: clocksim-routed-demo passed
+
+The read latency stays 4 mclk. The figures agree with the README of commit
+5d88f8e. ``signoff run --release`` has not been run on this commit yet.
+
 What is open
 ------------
 
@@ -351,8 +387,9 @@ What is open
   above.
 - The placed-cell bound and the setup margin are met, and the sign-off
   passed, so nothing stands in ``signoff/pending``.
-- Release 1.2 is not made yet: it needs ``make signoff`` from a clean
-  checkout and ``signoff run --release`` on the release commit.
+- Release 1.2 is not made yet: ``make signoff`` from a clean checkout
+  passed (R11), and ``signoff run --release`` on the release commit is
+  still to run.
 - R10a to R10f ran a scratch script around the flow's repair, and the power
   attempts of R10 ran in scratch copies of the flow; none of them is part of
   ``make``, and their figures come from their logs.

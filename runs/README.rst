@@ -15,8 +15,8 @@ databases were deleted for disk space during R10. For R8a and R8, which
 built no layout, the sign-off report survives. For R9 the logs of the flow,
 the own checks and the reports of its sign-off slack and electrical run and
 of its whole sign-off run survive; for R9a to R9k, the logs of the flow.
-For R10 the logs of the flow, the own checks and the report of its whole
-sign-off run survive; for R10a to R10h, the logs of the runs. The figures of S1 to R3 are as first
+For R10 and R11 the logs of the flow, the own checks and the reports of
+their whole sign-off runs survive; for R10a to R10h, the logs of the runs. The figures of S1 to R3 are as first
 written in their records, and no report remains to check them against. The
 layouts of R7 and of a clean-checkout CI run of commit ca9690b gave the same
 final DEF, byte for byte.
@@ -203,6 +203,15 @@ final DEF, byte for byte.
      - 4 edges one track over
      - router 0, sign-off 0
      - 87,439 placed cells, 69.4%; 79.06 mW
+   * - R11 make signoff from a clean checkout of 5d88f8e (record R10)
+     - GDS; SIGNOFF PASS, 31 passed, record 19 of 19; own checks and
+       demonstrations passed
+     - +32.4 (sign-off)
+     - 0
+     - +6.6
+     - as R10
+     - as R10
+     - as R10 (same final DEF)
    * - R10 power attempts: power recovery on the global routes, and
        placement and repair priced for power (record R10)
      - global route; GDS
