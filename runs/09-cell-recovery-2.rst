@@ -317,9 +317,10 @@ drive now, so the pins' switching stays and only the small buffers' own
 power went. This was the second attempt at the power aim, and it missed.
 
 A third attempt was judged on R10's global-route database, with the power
-of each layout estimated by the same split from R9's workload activity on
-the router's own extraction or estimate (an estimate that read R9 at
-79.64 mW, 0.46 mW above its sign-off figure):
+of each layout estimated in OpenROAD by a scratch script, with R9's
+workload activity annotated by name, on the flow's own extraction or on
+placement estimates, and split the same way (the script read R9 at 79.64 mW,
+0.46 mW above its sign-off figure):
 
 - Power recovery on the global routes (``repair_timing -recover_power 100``
   with a setup margin of 15 ps): 10,150 cells resized,
