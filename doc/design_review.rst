@@ -511,7 +511,8 @@ specification, section Model checking.
      - Low (documents)
      - The README's release table and the run records identify each release
        by its commit on the main branch and claim no tag.
-     - README, section Releases, and the records of releases 1.0 and 1.1
+     - README, section Releases, and the records of releases 1.0, 1.1 and
+       1.2
    * - E-5
      - Figures that rest on the macros' typical-only views were not all
        marked: setup and hold were given without saying that the macro paths

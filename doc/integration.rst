@@ -6,8 +6,8 @@ Hooghly-MCS is placed 24 times on the chip, once for each DDR5 subchannel. Each
 instance is one hard block with its DFI pins on the south edge facing the PHY,
 its mesh pins on the north edge, and its APB, test and reset pins on the west
 edge. The ports and protocols are specified in Hooghly-MCS interface. The
-layout of release 1.1 is run R7; the main branch's layout is run R10
-(Hooghly-MCS runs, record R10). Every figure below names the run that made
+layout of release 1.1 is run R7; the layout of release 1.2 is run R10
+(Hooghly-MCS runs, records R10 and Release 1.2). Every figure below names the run that made
 it. R9 moved the fclk pin and the non-data mesh pins, which R10 keeps, and
 R10's buffering changes the clock insertion and the boundary timing (section
 Changes in R9 and R10). Its chains follow its own placement.

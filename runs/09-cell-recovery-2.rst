@@ -390,7 +390,7 @@ What is open
   passed, so nothing stands in ``signoff/pending``.
 - Release 1.2 is not made yet: ``make signoff`` from a clean checkout
   passed (R11), and ``signoff run --release`` on the release commit is
-  still to run.
+  still to run. (It ran later as R12 and passed: record Release 1.2.)
 - R10a to R10f ran a scratch script around the flow's repair, and the power
   attempts of R10 ran in scratch copies of the flow; none of them is part of
   ``make``, and their figures come from their logs.

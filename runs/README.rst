@@ -16,7 +16,7 @@ built no layout, the sign-off report survives. For R9 the logs of the flow,
 the own checks and the reports of its sign-off slack and electrical run and
 of its whole sign-off run survive; for R9a to R9k, the logs of the flow.
 For R10 and R11 the logs of the flow, the own checks and the reports of
-their whole sign-off runs survive; for R10a to R10h, the logs of the runs. The figures of S1 to R3 are as first
+their whole sign-off runs survive, and for R12 its sign-off report; for R10a to R10h, the logs of the runs. The figures of S1 to R3 are as first
 written in their records, and no report remains to check them against. The
 layouts of R7 and of a clean-checkout CI run of commit ca9690b gave the same
 final DEF, byte for byte.
@@ -221,6 +221,15 @@ final DEF, byte for byte.
      - not read
      - not run
      - 79.43 and 79.65 mW estimated, against 79.63 for R10
+   * - R12 signoff run --release on ed7986b with R10's layout (record
+       Release 1.2)
+     - release bars, SIGNOFF PASS, 31 checks passed, none open
+     - +32.4 (sign-off)
+     - 0
+     - +6.6
+     - as R10
+     - as R10
+     - as R10
 
 Records: `first synthesis and queue depth <01-synthesis-and-depth.rst>`_,
 `placed timing <02-placed-timing.rst>`_, `first route and sign-off
@@ -228,5 +237,5 @@ Records: `first synthesis and queue depth <01-synthesis-and-depth.rst>`_,
 <04-rtl-freeze-and-signoff.rst>`_, `closure after the review of R4
 <05-closure.rst>`_, `release 1.0 <06-release.rst>`_, `release 1.1 <07-release-1.1.rst>`_, `cell and power
 recovery <08-cell-recovery.rst>`_, `second attempt at the cell and power targets
-<09-cell-recovery-2.rst>`_. ``signoff.csv`` is written by the sign-off command's
+<09-cell-recovery-2.rst>`_, `release 1.2 <10-release-1.2.rst>`_. ``signoff.csv`` is written by the sign-off command's
 ``--record`` option in run R10.

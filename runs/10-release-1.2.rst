@@ -1,0 +1,156 @@
+Release 1.2
+===========
+
+Release 1.2 carries the cell and power recovery of runs R9 and R10 on the
+RTL frozen at commit 233b179, with the testbench as locked and
+``QUEUE_DEPTH`` at 24. It is commit ed7986b of the main branch, which no tag
+names. Its inputs to the layout and to the sign-off (RTL, testbench,
+constraints, flow, scripts, hand-off views, configuration and the empty
+pending list) are those of commit 5d88f8e; the four commits between them
+change only the README, the run records and the tools notes.
+
+make signoff from a clean checkout: run R11
+-------------------------------------------
+
+R11 (record R10, section make signoff from a clean checkout) cloned commit
+5d88f8e into an empty folder and ran ``make signoff`` there: synthesis, the
+flow to GDS, the hand-off views, the whole sign-off run and the project's
+own checks with their demonstrations, in 108 minutes. It rebuilt R10's final
+DEF byte for byte (md5 59c295e4...) and gave::
+
+    SIGNOFF PASS hooghly_mcs: 31 passed; not applicable: frozen, antenna, levels
+
+with the record check finding the 19 recorded figures equal to R10's, and
+every own check and demonstration passed.
+
+Release bars: run R12
+---------------------
+
+R12 is ``signoff run signoff/hooghly_mcs.toml --release -j 8`` (sign-off
+command 1.6d, as in R10 and R11) on the main working copy at commit ed7986b,
+with R10's layout and hand-off views (the final DEF and GDS whose hashes the
+R10 report gives, and the committed LEF and Liberty, equal to the rebuilt
+ones), alone on the machine, in 110 minutes. The release bars fail any open
+item. It reported::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  rebuilt      10 of 10 items passed, 32 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 76 s
+    PASS  size         2 of 2 items passed, 86 s
+    PASS  structure    7 of 7 items passed, 105 s
+    PASS  grid         7 of 7 items passed, 109 s
+    PASS  design       14 of 14 items passed, 142 s
+    PASS  crossings    13 of 13 items passed, 288 s
+    PASS  equiv        6 of 6 items passed, 319 s
+    PASS  lvs          7 of 7 items passed, 547 s
+    PASS  macros       11 of 11 items passed, 721 s
+    PASS  bench        18 of 18 items passed, 1347 s
+    PASS  rtl          6 of 6 items passed, 1578 s
+    PASS  routing      6 of 6 items passed, 1660 s
+    PASS  power        5 of 5 items passed, 1678 s
+    PASS  coverage     3 of 3 items passed, 1805 s
+    PASS  parasitics   3 of 3 items passed, 1814 s
+    PASS  electrical   28 of 28 items passed, 1814 s
+    PASS  slack        54 of 54 items passed, 1822 s
+    PASS  corners      14 of 14 items passed, 1822 s
+    PASS  gatesim      24 of 24 items passed, 2116 s
+    PASS  ir           2 of 2 items passed, 2269 s
+    PASS  drc          3 of 3 items passed, 2278 s
+    PASS  mutants      2 of 2 items passed, 2708 s
+    PASS  clocks       27 of 27 items passed, 6503 s
+    PASS  exceptions   3 of 3 items passed, 6504 s
+    PASS  sdc          32 of 32 items passed, 6510 s
+    PASS  constrained  26 of 26 items passed, 6552 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 47 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS hooghly_mcs: 31 passed; not applicable: frozen, antenna, levels
+
+The release report (``report.json``) states ``release: true``, verdict PASS
+and no check left unrun. The record check found the 19 recorded figures
+equal to R10's in ``runs/signoff.csv``, among them setup +32.4 ps, hold +6.6
+ps, 79.06 mW, cell area 13,565 um2, die area 29,894 um2, wire length 615,645
+um and 73,198 cells from synthesis; its report gives 87,439 placed cells, as
+R10's. The clocks check took 6,503 s of the 110 minutes. Mutants: 86.7%
+caught (26 of 30) and 90% in the control logic (18 of 20); the survivors are
+those of R10 (5, 8, 11 and 15 of the whole draw, 96 and 97 of the control
+draw).
+
+Targets of the recovery against the release
+-------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R7 (release 1.1)
+     - Target
+     - Release 1.2
+     - Run
+   * - Placed standard cells (taps and fill aside)
+     - 100,376
+     - at most 89,000
+     - 87,439, met
+     - R10, own layout-area check; R11 the same
+   * - Power on the workload, func at TT (estimate)
+     - 78.57 mW
+     - at most 77.0 mW
+     - 79.06 mW, missed after three attempts (record R10, section Power)
+     - R10, sign-off power; R11 and R12 the same
+   * - Setup at SS, every mode
+     - +43.5 ps
+     - at least +20 ps
+     - +32.4 ps (func and capture), +257.0 ps (shift), met
+     - R10, sign-off slack; R11 and R12 the same
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, same limits, every mode and corner
+     - SIGNOFF PASS in R10 (whole run), R11 (make signoff from a clean
+       checkout) and R12 (release bars), met
+     - R10, R11, R12
+   * - Own checks (skew, insertion, clock slew of every tree, SLVT, IR)
+     - pass
+     - pass
+     - pass: skew 40.5 / 27.1 ps, insertion 371.8 ps at most (shift,
+       mclk, budget 380), clock slew 58.5 ps at most on every tree, SLVT
+       7.3%, IR 1.39% / 1.56%
+     - R10 and R11
+
+The hold, electrical, clock, IR and power figures of R7 and R10 side by
+side, with the cells each stage added, stand in record R10 (section
+Results); the breakdown of R7 in record R9.
+
+What release 1.2 changes for the chip
+-------------------------------------
+
+The hand-off views were rebuilt from R10's layout, and the integration
+notes give every change to the chip's view of the block against release 1.1
+(Hooghly-MCS integration notes, section Changes in R9 and R10). The outline
+and the mesh tracks are those of release 1.1. The fclk pin and the 77
+non-data mesh pins moved along the north edge from about x = 56 um to
+x = 153 to 173 um, near the fclk registers (review finding E-2), so the pin
+table and the LEF changed; the port budgets are unchanged, and the insertion
+and boundary timing tables are R10's.
+
+What is open
+------------
+
+- The power aim of 77.0 mW is missed at 79.06 mW after three attempts (R9;
+  R10; power recovery on R10's global routes and placement and repair priced
+  for power, neither kept; record R10, section Power). Registers, clock tree
+  and the macros' stated power take 70.9 mW that no setting of placement,
+  tree or repair changes; gating the clocks of the 10,830 registers that
+  load only when enabled (15.5 mW) is a change of the netlist, which this
+  release leaves frozen.
+- Weaknesses (record R10): the mclk insertion rose 19 ps over R9, so the
+  shift insertion of mclk stands 8.2 ps under its budget. The logs of the
+  tree step give mclk latencies of 260.6 to 270.9 ps in R9 and 268.8 to
+  277.8 ps in R10, so about 8 ps of the rise came at the tree step and the
+  rest after it; it is not traced further. The worst data transition is 1 ps
+  under its limit. R9's fall in mesh input setup slack is still not traced.
+- Every figure through a macro rests on the macros' typical-only views with
+  a 10% derate: setup, hold, IR drop and power are estimates.
+- Nothing stands in ``signoff/pending``.
