@@ -257,7 +257,8 @@ for byte.
 
 The mclk insertion rose by 19 ps at SS over R9 and its skew by 5.6 ps, and
 the shift insertion of mclk now stands 8.2 ps under its 380 ps budget; the
-cause was not traced. The worst data transition, 99.0 ps at the input of
+cause was not traced here (it is traced in record Release 1.2, section The
+mclk insertion of R10). The worst data transition, 99.0 ps at the input of
 a placement repair buffer, is 1 ps under the limit.
 
 Power

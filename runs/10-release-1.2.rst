@@ -146,11 +146,43 @@ What is open
   load only when enabled (15.5 mW) is a change of the netlist, which this
   release leaves frozen.
 - Weaknesses (record R10): the mclk insertion rose 19 ps over R9, so the
-  shift insertion of mclk stands 8.2 ps under its budget. The logs of the
-  tree step give mclk latencies of 260.6 to 270.9 ps in R9 and 268.8 to
-  277.8 ps in R10, so about 8 ps of the rise came at the tree step and the
-  rest after it; it is not traced further. The worst data transition is 1 ps
-  under its limit. R9's fall in mesh input setup slack is still not traced.
+  shift insertion of mclk stands 8.2 ps under its budget. Its cause is
+  traced below (section The mclk insertion of R10) and not fixed in this
+  release. The worst data transition is 1 ps under its limit. R9's fall in
+  mesh input setup slack is still not traced.
 - Every figure through a macro rests on the macros' typical-only views with
   a 10% derate: setup, hold, IR drop and power are estimates.
 - Nothing stands in ``signoff/pending``.
+
+The mclk insertion of R10
+-------------------------
+
+The clock paths of R9 and R10 were read in a scratch OpenROAD session from
+each run's final DEF and SS parasitics, func mode, without the OCV derates,
+as the own clock-tree check reads them. R10's latest mclk sink is the read
+clock of write-buffer macro 4, at 302.2 ps; R9's was a register at 283.0 ps,
+which R10 clocks at 289.7 ps. The clock path to macro 4's read clock::
+
+                                      R9 cell, delay   R10 cell, delay (ps)
+    arrival at the controller output           78.9              78.6
+    level 0 of the tree               BUFx16f   41.2   BUFx16f   38.3
+    level 2                           BUFx12f   33.6   BUFx16f   32.4
+    level 3, clkbuf_3_4_0             BUFx16f   30.6   BUFx8     44.8 (slew 48.9)
+    level 5                           BUFx16f   38.8   BUFx16f   43.9
+    macro clock buffer 33             BUFx6f    52.1   BUFx8     55.5
+    wire to the macro pin                       2.2               8.7
+    arrival at the macro pin                  277.4             302.2
+
+At the tree step, R10's tree builder gave four of mclk's six third-level
+buffers BUFx8 or BUFx6f, where R9 had BUFx16f and BUFx12f; between the
+tree step and global routing the flow's repairs raised three of them from
+BUFx6f to BUFx8.
+Each such BUFx8 drives about 25 fF in 44 to 45 ps with a slew near 50 ps,
+where R9's BUFx16f took 31 ps, and the slower slew also slows the next level.
+Every sink behind those four buffers therefore arrives about 10 to 15 ps
+later, and the macro read clocks, which hang on the tree through one more
+buffer, come last. The tree step's own log agrees (mclk latency 260.6 to
+270.9 ps in R9, 268.8 to 277.8 ps in R10). Why the builder chose smaller
+buffers there was not traced; sizing the upper levels of the tree up after
+it is built is the change for a later layout. The insertion still meets
+its budget in every mode (371.8 ps of 380 in shift, at SS).
