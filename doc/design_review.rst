@@ -485,7 +485,9 @@ specification, section Model checking.
        register it reaches; R7's placement fails it, and R9's passes at
        46.4 um (R10's at 46.1 um). The mean fclk insertion fell by 15 to 27 ps; the setup slack
        of the mesh inputs fell by about 20 ps (+45.7 ps on the control
-       inputs at SS), for a cause not yet traced. The pin table of the
+       inputs at SS), since the short input paths took hold delay cells
+       (traced in the record of release 1.2); in R10 they stand above
+       R7's. The pin table of the
        integration notes and the LEF follow the new pins.
      - Own floorplan check (R9), the fclk insertion and the mesh input
        slack in R9's record

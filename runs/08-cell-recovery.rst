@@ -392,7 +392,8 @@ made paths faster, and the clock repair on the global routes moved arrivals.
 The fclk insertion fell by 15 to 27 ps with the pin and controller over the
 fclk logic, and the mesh control pins now lie within 46.4 um of their first
 registers. The setup slack of the mesh inputs fell by 18 to 20 ps all the
-same; its cause was not traced. Skew on mclk rose with the stronger clock
+same; its cause was not traced here (it is traced in record Release 1.2,
+section Mesh input setup slack). Skew on mclk rose with the stronger clock
 drivers, within its 60 ps limit.
 
 The sign-off command's slack and electrical checks, run alone on R9

@@ -148,8 +148,9 @@ What is open
 - Weaknesses (record R10): the mclk insertion rose 19 ps over R9, so the
   shift insertion of mclk stands 8.2 ps under its budget. Its cause is
   traced below (section The mclk insertion of R10) and not fixed in this
-  release. The worst data transition is 1 ps under its limit. R9's fall in
-  mesh input setup slack is still not traced.
+  release. The worst data transition is 1 ps under its limit.
+- R9's fall in mesh input setup slack is traced below (section Mesh input
+  setup slack); R10's mesh inputs have more setup slack than R7's.
 - Every figure through a macro rests on the macros' typical-only views with
   a 10% derate: setup, hold, IR drop and power are estimates.
 - Nothing stands in ``signoff/pending``.
@@ -186,3 +187,42 @@ buffer, come last. The tree step's own log agrees (mclk latency 260.6 to
 buffers there was not traced; sizing the upper levels of the tree up after
 it is built is the change for a later layout. The insertion still meets
 its budget in every mode (371.8 ps of 380 in shift, at SS).
+
+Mesh input setup slack
+----------------------
+
+Record R9 found the setup slack of the mesh inputs about 20 ps lower in R9
+than in R7, although the mesh control pins had moved next to their
+registers. The worst setup paths from the mesh inputs of R7, R9 and R10
+were read in a scratch OpenROAD session from each run's final DEF and SS
+parasitics, with the func constraints as written (port drivers and OCV
+derates included). Its figures differ by a few ps to 17 ps from record R9's,
+which came from the hand-off session without port drivers, so they are
+compared only with one another::
+
+    worst setup slack at SS, func     R7       R9       R10
+    from the 321 mesh data inputs     +59.6    +41.2    +76.7
+    from the 61 mesh control inputs   +82.3    +47.7    +101.4
+
+Each input counts from the reference register at the mean fclk arrival
+(Hooghly-MCS integration notes, section Boundary timing) with a smallest
+input delay of 0, so the hold repair gives each input path at least the
+gap between that register's early arrival and the capturing register's
+late arrival, plus the hold time. The worst control input paths::
+
+    R7   mesh_req_write to request_write_q: a port buffer and five
+         repeating inverters and buffers (R7's control pins lay up to
+         197 um from their registers), 173.0 ps from the pin to D, no
+         delay cell
+    R9   mesh_req_addr[28] to request_line_q[22]: input buffer (38.0 ps)
+         and delay cells HB4, HB2, HB1 (199.3 ps), 244.0 ps from the pin
+    R10  mesh_req_addr[30] to request_line_q[24]: input buffer HB1
+         (40.5 ps) and delay cells HB4, HB1 (142.7 ps), 186.0 ps from the pin
+
+With the pins within 46 um of their registers in R9, the wire and its
+repeaters no longer supplied the hold delay, and the hold repair added delay
+cells, which cost far more at SS than the hold check needs at FF; the gap between the reference
+register's late arrival and the capturing register's early arrival shrank
+only from 45.3 ps to 30.5 ps. In R10 the hold repair left fewer delay cells
+on these paths (the worst data and control paths carry four delay cells, R9's
+seven and R7's three), and both groups stand above R7. Why R10's repair needed fewer was not traced.
