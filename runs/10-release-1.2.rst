@@ -79,6 +79,16 @@ caught (26 of 30) and 90% in the control logic (18 of 20); the survivors are
 those of R10 (5, 8, 11 and 15 of the whole draw, 96 and 97 of the control
 draw).
 
+CI on a clean checkout
+----------------------
+
+A clone of commit b48b9de (the release entry of the README and this
+record, on the release commit) ran ``.ci/run`` with an empty HOME in 36
+minutes and passed: lock, design, bench, coverage and mutants, the flow to
+GDS with the same final DEF as R10 (md5 59c295e4...), the placed and routed
+slack, router DRC, floorplan, early sign-off, equivalence and scan shift
+checks. The later commits change only the run records and the review table.
+
 Targets of the recovery against the release
 -------------------------------------------
 
