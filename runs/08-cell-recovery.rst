@@ -371,7 +371,7 @@ made paths faster, and the clock repair on the global routes moved arrivals.
    * - Setup from the mesh control inputs, func at SS
      - +65.4 ps
      - +45.7 ps
-     - laypnr session on the hand-off SPEF
+     - timing session of the router on the hand-off SPEF
    * - Setup from the mesh data inputs, func at SS
      - +57.0 ps
      - +39.3 ps

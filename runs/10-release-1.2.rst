@@ -207,8 +207,8 @@ registers. The worst setup paths from the mesh inputs of R7, R9 and R10
 were read in a scratch OpenROAD session from each run's final DEF and SS
 parasitics, with the func constraints as written (port drivers and OCV
 derates included). Its figures differ by a few ps to 17 ps from record R9's,
-which came from the hand-off session without port drivers, so they are
-compared only with one another::
+which came from a timing session of the router on the hand-off SPEF, so
+they are compared only with one another::
 
     worst setup slack at SS, func     R7       R9       R10
     from the 321 mesh data inputs     +59.6    +41.2    +76.7
