@@ -26,6 +26,8 @@ help:
 	@echo "make place      floorplan, grid, scan, placement"
 	@echo "make cts, grt, route, finish   clock tree, global and detailed routing, fill and GDS"
 	@echo "make clocksim   clock controller simulation"
+	@echo "make gate-race  gated and ungated registers take the same edge, RTL and netlist, in both simulators"
+	@echo "make gate-race-demo   a racing gated clock must fail the same test"
 	@echo "make xcheck     four-state check of the control outputs after reset"
 	@echo "make model      Murphi models (outside CI)"
 	@echo "make handoff    GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC per mode"
