@@ -5,3 +5,4 @@ include tools/sim.mk
 -include tools/bench.mk
 -include tools/clock_sim.mk
 -include tools/scan_sim.mk
+-include tools/race.mk
