@@ -14,6 +14,7 @@ include tools/tools.mk
 include tools/scan_capture.mk
 include flow/flow.mk
 include flow/handoff.mk
+include tests/enable_activity/gating.mk
 
 # the flow names the netlist by its absolute path
 $(abspath $(SYNTH_NETLIST)): $(SYNTH_NETLIST) ;
@@ -34,6 +35,7 @@ help:
 	@echo "make pictures   layout and clock tree pictures"
 	@echo "make scan-capture   tester sequence of scan capture in each fast domain"
 	@echo "make signoff    every result from a clean checkout, the sign-off command and the project's own checks"
+	@echo "make gating-study   load-enable groups, their activity in the workload and the clock gating estimate"
 
 test: ci
 
