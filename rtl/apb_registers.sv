@@ -18,6 +18,7 @@ module apb_registers #(
   output logic                  apb_pslverr,
   input  logic                  mclk,
   input  logic                  mclk_reset,
+  input  logic                  scan_enable,
   output hooghly_pkg::settings_t settings
 );
 
@@ -203,9 +204,21 @@ module apb_registers #(
 
   always_ff @(posedge mclk) begin
     apply_acknowledge_q <= apply_request_sync;
+  end
+
+  logic settings_clock;
+
+  clock_gate u_settings_gate (
+    .clock       (mclk),
+    .enable      (apply_load | mclk_reset),
+    .test_enable (scan_enable),
+    .gated_clock (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock) begin
     if (mclk_reset) begin
       settings <= RESET_VALUES;
-    end else if (apply_load) begin
+    end else begin
       settings <= programmed_q;
     end
   end

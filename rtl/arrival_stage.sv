@@ -10,6 +10,7 @@ module arrival_stage
 ) (
   input  logic                            clock,
   input  logic                            queue_reset,
+  input  logic                            scan_enable,
 
   // request fifo
   input  logic                            request_valid,
@@ -108,14 +109,21 @@ module arrival_stage
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (request_pop) begin
-      arrival_line <= request_line;
-      arrival_tag <= request_tag;
-      arrival_slot <= request_slot;
-      arrival_sequence <= sequence_next;
-      arrival_time <= now;
-    end
+  logic arrival_clock;
+
+  clock_gate u_arrival_gate (
+    .clock       (clock),
+    .enable      (request_pop),
+    .test_enable (scan_enable),
+    .gated_clock (arrival_clock)
+  );
+
+  always_ff @(posedge arrival_clock) begin
+    arrival_line <= request_line;
+    arrival_tag <= request_tag;
+    arrival_slot <= request_slot;
+    arrival_sequence <= sequence_next;
+    arrival_time <= now;
   end
 
   assign arrival_bank = {arrival_line.rank, arrival_line.bank_group, arrival_line.bank};

@@ -4,6 +4,7 @@ module async_fifo #(
 ) (
   input  logic             write_clock,
   input  logic             write_reset,
+  input  logic             scan_enable,
   input  logic             write_valid,
   input  logic [WIDTH-1:0] write_data,
   output logic             write_full,
@@ -47,9 +48,18 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge write_clock) begin
-    if (write_accept) begin
-      memory[write_pointer_q[ADDRESS_BITS-1:0]] <= write_data;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_word
+    logic word_clock;
+
+    clock_gate u_word_gate (
+      .clock       (write_clock),
+      .enable      (write_accept & (write_pointer_q[ADDRESS_BITS-1:0] == ADDRESS_BITS'(i))),
+      .test_enable (scan_enable),
+      .gated_clock (word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      memory[i] <= write_data;
     end
   end
 

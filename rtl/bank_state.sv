@@ -4,6 +4,7 @@ module bank_state
 (
   input  logic                 clock,
   input  logic                 mclk_reset,
+  input  logic                 scan_enable,
   // the settings bundle also carries fields used by other units
   /* verilator lint_off UNUSEDSIGNAL */
   input  settings_t            settings,
@@ -196,10 +197,17 @@ module bank_state
       end
     end
 
-    always_ff @(posedge clock) begin
-      if (selected & command_activate) begin
-        open_row[b] <= command_row;
-      end
+    logic row_clock;
+
+    clock_gate u_row_gate (
+      .clock       (clock),
+      .enable      (selected & command_activate),
+      .test_enable (scan_enable),
+      .gated_clock (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      open_row[b] <= command_row;
     end
   end
 

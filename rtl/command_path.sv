@@ -12,6 +12,7 @@ module command_path
 ) (
   input  logic                            clock,
   input  logic                            mclk_reset,
+  input  logic                            scan_enable,
   input  logic                            traffic_reset,
   input  settings_t                       settings,
   input  logic                            dfi_init_complete,
@@ -169,6 +170,7 @@ module command_path
   ) u_arrival_stage (
     .clock                   (clock),
     .queue_reset             (queue_reset),
+    .scan_enable             (scan_enable),
     .request_valid           (request_valid),
     .request_write           (request_write),
     .request_line            (request_line),
@@ -215,6 +217,7 @@ module command_path
   ) u_read_queue (
     .clock                   (clock),
     .mclk_reset              (mclk_reset),
+    .scan_enable             (scan_enable),
     .queue_reset             (queue_reset),
     .arrival_valid           (arrival_valid),
     .arrival_write           (arrival_write),
@@ -277,6 +280,7 @@ module command_path
   ) u_write_queue (
     .clock                   (clock),
     .mclk_reset              (mclk_reset),
+    .scan_enable             (scan_enable),
     .queue_reset             (queue_reset),
     .arrival_valid           (arrival_valid),
     .arrival_write           (arrival_write),
@@ -330,6 +334,7 @@ module command_path
   bank_state u_bank_state (
     .clock                 (clock),
     .mclk_reset            (mclk_reset),
+    .scan_enable           (scan_enable),
     .settings              (settings),
     .command_valid         (command_valid),
     .command_activate      (command_activate),
@@ -359,6 +364,7 @@ module command_path
   row_predictor u_row_predictor (
     .clock               (clock),
     .mclk_reset          (mclk_reset),
+    .scan_enable         (scan_enable),
     .keep_open_threshold (settings.keep_open_threshold),
     .command_valid       (command_valid),
     .command_activate    (command_activate),

@@ -1,6 +1,7 @@
 module dfi_read_data (
   input  logic         clock,
   input  logic         mclk_reset,
+  input  logic         scan_enable,
   input  logic         traffic_reset,
   input  logic         traffic_ready,
   input  logic [7:0]   t_rddata_en,
@@ -38,6 +39,7 @@ module dfi_read_data (
   ) u_issue_delay (
     .clock(clock),
     .reset(mclk_reset),
+    .scan_enable(scan_enable),
     .delay(t_rddata_en),
     .issue(read_issue),
     .due(due)

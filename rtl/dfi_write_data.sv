@@ -1,6 +1,7 @@
 module dfi_write_data (
   input  logic         clock,
   input  logic         reset,
+  input  logic         scan_enable,
   input  logic         traffic_ready,
   input  logic [7:0]   t_wrdata_en,
 
@@ -30,6 +31,7 @@ module dfi_write_data (
   ) u_issue_delay (
     .clock(clock),
     .reset(reset),
+    .scan_enable(scan_enable),
     .delay(t_wrdata_en),
     .issue(write_issue),
     .due(due)
@@ -54,9 +56,18 @@ module dfi_write_data (
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (write_issue) begin
-      slot_q[slot_write_pointer_q] <= write_issue_slot;
+  for (genvar i = 0; i < 16; i++) begin : g_slot
+    logic slot_clock;
+
+    clock_gate u_slot_gate (
+      .clock       (clock),
+      .enable      (write_issue & (slot_write_pointer_q == 4'(i))),
+      .test_enable (scan_enable),
+      .gated_clock (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      slot_q[i] <= write_issue_slot;
     end
   end
 
@@ -71,7 +82,6 @@ module dfi_write_data (
       buffer_read_slot <= '0;
       buffer_capture_odd <= 1'b0;
       dfi_wrdata_en <= 1'b0;
-      dfi_wrdata <= '0;
       release_push <= 1'b0;
       release_slot <= '0;
     end else begin
@@ -86,11 +96,6 @@ module dfi_write_data (
       buffer_capture_odd <= stage_q[3] | stage_q[4];
 
       dfi_wrdata_en <= |stage_q[6:3];
-      if (stage_q[3] | stage_q[5]) begin
-        dfi_wrdata <= buffer_read_beat[159:0];
-      end else if (stage_q[4] | stage_q[6]) begin
-        dfi_wrdata <= buffer_read_beat[319:160];
-      end
 
       // a burst left over from before a traffic reset ends in the guard, while
       // traffic_ready is low, and its slot is dropped because the reset has
@@ -99,6 +104,26 @@ module dfi_write_data (
       if (stage_q[4]) begin
         release_slot <= buffer_read_slot;
       end
+    end
+  end
+
+  // the beat register loads only in the four beats of a burst
+  logic beat_clock;
+
+  clock_gate u_beat_gate (
+    .clock       (clock),
+    .enable      (reset | (|stage_q[6:3])),
+    .test_enable (scan_enable),
+    .gated_clock (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    if (reset) begin
+      dfi_wrdata <= '0;
+    end else if (stage_q[3] | stage_q[5]) begin
+      dfi_wrdata <= buffer_read_beat[159:0];
+    end else begin
+      dfi_wrdata <= buffer_read_beat[319:160];
     end
   end
 

@@ -174,6 +174,7 @@ module hooghly_mcs #(
     .apb_pslverr(apb_pslverr),
     .mclk(mclk_root),
     .mclk_reset(mclk_reset),
+    .scan_enable(test_scan_en),
     .settings(settings)
   );
 
@@ -202,6 +203,7 @@ module hooghly_mcs #(
   ) u_request_ingress (
     .clock(fclk_root),
     .reset(traffic_reset_fclk),
+    .scan_enable(test_scan_en),
     .traffic_ready(traffic_ready),
     .link_up(link_up),
     .mesh_req_valid(mesh_req_valid),
@@ -239,6 +241,7 @@ module hooghly_mcs #(
   request_fifo u_request_fifo (
     .write_clock(fclk_root),
     .write_reset(traffic_reset_fclk),
+    .scan_enable(test_scan_en),
     .push(request_push),
     .push_write(request_push_write),
     .push_line(request_push_line),
@@ -292,6 +295,7 @@ module hooghly_mcs #(
   ) u_command_path (
     .clock(mclk_root),
     .mclk_reset(mclk_reset),
+    .scan_enable(test_scan_en),
     .traffic_reset(traffic_reset_mclk),
     .settings(settings),
     .dfi_init_complete(dfi_init_complete),
@@ -341,6 +345,7 @@ module hooghly_mcs #(
   dfi_write_data u_dfi_write_data (
     .clock(mclk_root),
     .reset(mclk_reset),
+    .scan_enable(test_scan_en),
     .traffic_ready(traffic_ready),
     .t_wrdata_en(settings.t_wrdata_en),
     .write_issue(write_issue),
@@ -359,6 +364,7 @@ module hooghly_mcs #(
   slot_release_fifo u_slot_release_fifo (
     .write_clock(mclk_root),
     .write_reset(traffic_reset_mclk),
+    .scan_enable(test_scan_en),
     .push(release_push),
     .push_slot(release_push_slot),
     .read_clock(fclk_root),
@@ -393,6 +399,7 @@ module hooghly_mcs #(
   dfi_read_data u_dfi_read_data (
     .clock(mclk_root),
     .mclk_reset(mclk_reset),
+    .scan_enable(test_scan_en),
     .traffic_reset(traffic_reset_mclk),
     .traffic_ready(traffic_ready),
     .t_rddata_en(settings.t_rddata_en),
@@ -417,6 +424,7 @@ module hooghly_mcs #(
 
   read_buffer u_read_buffer (
     .write_clock(mclk_root),
+    .scan_enable(test_scan_en),
     .write_even(read_buffer_write_even),
     .write_odd(read_buffer_write_odd),
     .write_low(read_buffer_write_low),
@@ -461,6 +469,7 @@ module hooghly_mcs #(
   read_return u_read_return (
     .clock(fclk_root),
     .reset(traffic_reset_fclk),
+    .scan_enable(test_scan_en),
     .link_up(link_up),
     .lines_complete(read_lines_complete),
     .line_released(read_line_released),

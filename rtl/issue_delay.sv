@@ -4,6 +4,7 @@ module issue_delay #(
 ) (
   input  logic       clock,
   input  logic       reset,
+  input  logic       scan_enable,
   input  logic [7:0] delay,
   input  logic       issue,
   output logic       due
@@ -49,9 +50,18 @@ module issue_delay #(
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (issue) begin
-      due_time_q[write_pointer_q[DEPTH_BITS-1:0]] <= stamp_q;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_stamp
+    logic stamp_clock;
+
+    clock_gate u_stamp_gate (
+      .clock       (clock),
+      .enable      (issue & (write_pointer_q[DEPTH_BITS-1:0] == DEPTH_BITS'(i))),
+      .test_enable (scan_enable),
+      .gated_clock (stamp_clock)
+    );
+
+    always_ff @(posedge stamp_clock) begin
+      due_time_q[i] <= stamp_q;
     end
   end
 

@@ -11,6 +11,7 @@ module queue_core
   input  logic                        clock,
   input  logic                        mclk_reset,
   input  logic                        queue_reset,
+  input  logic                        scan_enable,
 
   // arrival stage
   input  logic                        arrival_valid,
@@ -288,14 +289,23 @@ module queue_core
   // a dependency is cleared by the registered column grant, one edge after the pick, and a
   // match recorded against an entry picked in the arrival cycle is cleared the same way
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    always_ff @(posedge clock) begin
-      if (write_entry[i]) begin
-        line[i] <= arrival_line;
-        pick_bank[i] <= arrival_bank;
-        payload[i] <= arrival_payload;
-        arrived[i] <= arrival_time;
-        dependency[i] <= arrival_dependency;
-      end
+    logic entry_clock;
+
+    // fields loaded only at the queue write share one gate; the flags below
+    // also change between writes and stay on the free clock
+    clock_gate u_entry_gate (
+      .clock       (clock),
+      .enable      (write_entry[i]),
+      .test_enable (scan_enable),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      line[i] <= arrival_line;
+      pick_bank[i] <= arrival_bank;
+      payload[i] <= arrival_payload;
+      arrived[i] <= arrival_time;
+      dependency[i] <= arrival_dependency;
     end
 
     always_ff @(posedge clock) begin

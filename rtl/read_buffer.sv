@@ -1,5 +1,6 @@
 module read_buffer (
   input  logic         write_clock,
+  input  logic         scan_enable,
   input  logic         write_even,
   input  logic         write_odd,
   input  logic         write_low,
@@ -56,9 +57,18 @@ module read_buffer (
   // the completed-line count has crossed, so they are stable when read
   logic [9:0] tag_q [64];
 
-  always_ff @(posedge write_clock) begin
-    if (tag_write) begin
-      tag_q[tag_write_line] <= tag_write_data;
+  for (genvar l = 0; l < 64; l++) begin : g_tag
+    logic tag_clock;
+
+    clock_gate u_tag_gate (
+      .clock       (write_clock),
+      .enable      (tag_write & (tag_write_line == 6'(l))),
+      .test_enable (scan_enable),
+      .gated_clock (tag_clock)
+    );
+
+    always_ff @(posedge tag_clock) begin
+      tag_q[l] <= tag_write_data;
     end
   end
 

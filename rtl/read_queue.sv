@@ -10,6 +10,7 @@ module read_queue
   input  logic                    clock,
   input  logic                    mclk_reset,
   input  logic                    queue_reset,
+  input  logic                    scan_enable,
 
   // arrival stage
   input  logic                    arrival_valid,
@@ -100,6 +101,7 @@ module read_queue
     .clock                   (clock),
     .mclk_reset              (mclk_reset),
     .queue_reset             (queue_reset),
+    .scan_enable             (scan_enable),
     .arrival_valid           (arrival_valid),
     .arrival_here            (~arrival_write),
     .arrival_line            (arrival_line),

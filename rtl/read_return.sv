@@ -1,6 +1,7 @@
 module read_return (
   input  logic         clock,
   input  logic         reset,
+  input  logic         scan_enable,
   input  logic         link_up,
 
   input  logic [6:0]   lines_complete,
@@ -69,8 +70,6 @@ module read_return (
       buffer_capture_odd <= 1'b0;
       line_released <= 1'b0;
       mesh_rret_valid <= 1'b0;
-      mesh_rret_data <= '0;
-      mesh_rret_tag <= '0;
     end else begin
       stage_q <= {stage_q[2:1], launch};
       odd_q <= beat_q;
@@ -86,10 +85,6 @@ module read_return (
       line_released <= stage_q[1] & odd_q;
 
       mesh_rret_valid <= stage_q[3];
-      if (stage_q[3]) begin
-        mesh_rret_data <= buffer_read_beat;
-        mesh_rret_tag <= tag_q[3];
-      end
     end
   end
 
@@ -97,6 +92,26 @@ module read_return (
     tag_q[1] <= tag_read_data;
     tag_q[2] <= tag_q[1];
     tag_q[3] <= tag_q[2];
+  end
+
+  // return beat, loaded only when a beat leaves
+  logic beat_clock;
+
+  clock_gate u_beat_gate (
+    .clock       (clock),
+    .enable      (reset | stage_q[3]),
+    .test_enable (scan_enable),
+    .gated_clock (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    if (reset) begin
+      mesh_rret_data <= '0;
+      mesh_rret_tag <= '0;
+    end else begin
+      mesh_rret_data <= buffer_read_beat;
+      mesh_rret_tag <= tag_q[3];
+    end
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module request_fifo (
   input  logic                       write_clock,
   input  logic                       write_reset,
+  input  logic                       scan_enable,
   input  logic                       push,
   input  logic                       push_write,
   input  hooghly_pkg::line_address_t push_line,
@@ -30,6 +31,7 @@ module request_fifo (
   ) u_fifo (
     .write_clock(write_clock),
     .write_reset(write_reset),
+    .scan_enable(scan_enable),
     .write_valid(push),
     .write_data({push_write, push_line, push_tag, push_slot}),
     .write_full(full),

@@ -3,6 +3,7 @@ module request_ingress #(
 ) (
   input  logic                       clock,
   input  logic                       reset,
+  input  logic                       scan_enable,
   input  logic                       traffic_ready,
   output logic                       link_up,
 
@@ -90,9 +91,6 @@ module request_ingress #(
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      for (int i = 0; i < 64; i++) begin
-        free_slot_q[i] <= 6'(i);
-      end
       free_read_pointer_q <= '0;
       free_write_pointer_q <= 7'd64;
     end else begin
@@ -100,8 +98,26 @@ module request_ingress #(
         free_read_pointer_q <= free_read_pointer_q + 1'b1;
       end
       if (release_valid) begin
-        free_slot_q[free_write_pointer_q[5:0]] <= release_slot;
         free_write_pointer_q <= free_write_pointer_q + 1'b1;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 64; i++) begin : g_free
+    logic free_clock;
+
+    clock_gate u_free_gate (
+      .clock       (clock),
+      .enable      (reset | (release_valid & (free_write_pointer_q[5:0] == 6'(i)))),
+      .test_enable (scan_enable),
+      .gated_clock (free_clock)
+    );
+
+    always_ff @(posedge free_clock) begin
+      if (reset) begin
+        free_slot_q[i] <= 6'(i);
+      end else begin
+        free_slot_q[i] <= release_slot;
       end
     end
   end
@@ -166,9 +182,18 @@ module request_ingress #(
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (allocate) begin
-      awaiting_slot_q[awaiting_write_pointer_q[5:0]] <= free_slot;
+  for (genvar i = 0; i < 64; i++) begin : g_awaiting
+    logic awaiting_clock;
+
+    clock_gate u_awaiting_gate (
+      .clock       (clock),
+      .enable      (allocate & (awaiting_write_pointer_q[5:0] == 6'(i))),
+      .test_enable (scan_enable),
+      .gated_clock (awaiting_clock)
+    );
+
+    always_ff @(posedge awaiting_clock) begin
+      awaiting_slot_q[i] <= free_slot;
     end
   end
 

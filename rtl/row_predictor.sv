@@ -3,6 +3,7 @@ module row_predictor
 (
   input  logic                 clock,
   input  logic                 mclk_reset,
+  input  logic                 scan_enable,
   input  logic [7:0]           keep_open_threshold,
 
   // command issued by the last pick
@@ -123,10 +124,17 @@ module row_predictor
       end
     end
 
-    always_ff @(posedge clock) begin
-      if (selected & command_activate) begin
-        row_hash[b] <= command_hash;
-      end
+    logic hash_clock;
+
+    clock_gate u_hash_gate (
+      .clock       (clock),
+      .enable      (selected & command_activate),
+      .test_enable (scan_enable),
+      .gated_clock (hash_clock)
+    );
+
+    always_ff @(posedge hash_clock) begin
+      row_hash[b] <= command_hash;
     end
   end
 

@@ -1,6 +1,7 @@
 module slot_release_fifo (
   input  logic       write_clock,
   input  logic       write_reset,
+  input  logic       scan_enable,
   input  logic       push,
   input  logic [5:0] push_slot,
 
@@ -21,6 +22,7 @@ module slot_release_fifo (
   ) u_fifo (
     .write_clock(write_clock),
     .write_reset(write_reset),
+    .scan_enable(scan_enable),
     .write_valid(push),
     .write_data(push_slot),
     .write_full(full),

@@ -11,6 +11,7 @@ module write_queue
   input  logic                            clock,
   input  logic                            mclk_reset,
   input  logic                            queue_reset,
+  input  logic                            scan_enable,
 
   // arrival stage
   input  logic                            arrival_valid,
@@ -103,6 +104,7 @@ module write_queue
     .clock                   (clock),
     .mclk_reset              (mclk_reset),
     .queue_reset             (queue_reset),
+    .scan_enable             (scan_enable),
     .arrival_valid           (arrival_valid),
     .arrival_here            (arrival_write),
     .arrival_line            (arrival_line),
