@@ -93,9 +93,10 @@ ci:
 # hand-off views come first, since the sign-off command compares them with
 # the committed ones. The own checks run beside the sign-off command, each
 # with its log in build/own-checks, and one that leaves no verdict fails.
-SIGNOFF_OWN_CHECKS := final-checks read-latency xcheck clocksim clocksim-routed scan-capture
+SIGNOFF_OWN_CHECKS := final-checks read-latency xcheck clocksim clocksim-routed scan-capture gate-race equivalence-frozen
 # each of these passes only when its check fails on a bad input
-SIGNOFF_DEMOS := final-check-demos xcheck-inject floorplan-check-demo scan-capture-demos clocksim-routed-demo
+SIGNOFF_DEMOS := final-check-demos xcheck-inject floorplan-check-demo scan-capture-demos clocksim-routed-demo \
+  gate-race-demo equivalence-frozen-demo
 OWN_CHECKS_DIR := $(BUILD)/own-checks
 
 signoff: finish handoff

@@ -36,6 +36,11 @@ proc tree_registers { root } {
         if { $output != "NULL" } {
           lappend pending $output
         }
+      } elseif { [regexp {^ICG} [$master getName]] && [[$iterm getMTerm] getName] == "CLK" } {
+        set output [[$inst findITerm GCLK] getNet]
+        if { $output != "NULL" } {
+          lappend pending $output
+        }
       } elseif { ![$master isBlock] && [[$iterm getMTerm] getName] == "CLK" } {
         lappend found "[$inst getName]/CLK"
       }

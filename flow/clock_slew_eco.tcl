@@ -16,7 +16,7 @@ set left {}
 foreach entry [slow_clock_nets $clock_slew_aim] {
   lassign $entry driver net worst
   set master [[$driver getMaster] getName]
-  if { [regexp {^(BUFx[0-9]+f?_ASAP7_75t_)(L|R)$} $master -> size flavor] } {
+  if { [regexp {^((?:BUFx[0-9]+f?|ICGx[0-9]+(?:DC)?)_ASAP7_75t_)(L|R)$} $master -> size flavor] } {
     $driver swapMaster [[ord::get_db] findMaster "${size}SL"]
     incr swapped
     utl::info FLW 961 "[$driver getName] $master to SLVT, [format %.1f $worst] ps on [$net getName]"

@@ -23,3 +23,79 @@ proc slow_clock_nets { aim } {
   }
   return $found
 }
+
+# Each driver of a slow clock net takes the next size up, and the largest
+# buffer or gate gets a copy beside it that takes the loads west of their
+# median, so that each drives half the net. A driver whose own input is over
+# the aim is left for a later pass. Returns the slow nets and the drivers
+# changed.
+proc strengthen_clock_drivers { aim } {
+  set stronger [dict create BUFx4 BUFx6f BUFx6f BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f ICGx3 ICGx4 ICGx4 ICGx5]
+  set block [ord::get_db_block]
+  set slow_drivers [dict create]
+  foreach entry [slow_clock_nets $aim] {
+    lassign $entry driver net worst
+    dict set slow_drivers [$driver getName] $worst
+  }
+  set changed 0
+  set listed 0
+  dict for { name worst } $slow_drivers {
+    set inst [$block findInst $name]
+    if { [incr listed] <= 10 } {
+      utl::info FLW 958 "slow clock net of $name ([[$inst getMaster] getName]), [format %.1f $worst] ps"
+    }
+    if { ![regexp {^(BUFx[0-9]+f?|ICGx[0-9]+(?:DC)?)(_ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size flavor] } {
+      utl::warn FLW 956 "clock driver $name ([[$inst getMaster] getName]) is not a buffer or clock gate, [format %.1f $worst] ps"
+      continue
+    }
+    # a net slowed by the slew coming into its driver waits for the driver's
+    # own net to be mended
+    set input_pin [expr { [string match ICG* $size] ? "CLK" : "A" }]
+    if { [get_property [get_pins "[$inst getName]/$input_pin"] slew_max] > $aim } {
+      continue
+    }
+    if { [dict exists $stronger $size] } {
+      $inst swapMaster [[ord::get_db] findMaster "[dict get $stronger $size]$flavor"]
+      incr changed
+      continue
+    }
+
+    set output_pin [expr { [string match ICG* $size] ? "GCLK" : "Y" }]
+    set net [[$inst findITerm $output_pin] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $iterm]
+      }
+    }
+    if { [llength $loads] < 2 } {
+      utl::warn FLW 957 "clock driver $name ([[$inst getMaster] getName]) drives one load at [format %.1f $worst] ps and is not split"
+      continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set copy_name "${name}_split"
+    for { set index 1 } { [$block findInst $copy_name] != "NULL" } { incr index } {
+      set copy_name "${name}_split$index"
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
+    set copy_net [odb::dbNet_create $block "${copy_name}_net"]
+    $copy_net setSigType CLOCK
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    [$copy findITerm $output_pin] connect $copy_net
+    foreach entry [lrange $loads 0 [expr { [llength $loads] / 2 - 1 }]] {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lassign [$inst getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr changed
+  }
+  return [list [dict size $slow_drivers] $changed]
+}

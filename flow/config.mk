@@ -96,6 +96,17 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75
   -root_buf BUFx16f_ASAP7_75t_L -no_inverters -max_skew 45 -max_slew 60 \
   -sink_clustering_enable -sink_clustering_size 30 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
+# Load-enable clock gates stand at the leaf level, and every gate's clock pin
+# loads the level above at every edge. The DC gates' clock pins are 5.7 fF,
+# and 533 of them cost 1.7 mW of switching there in the first gated layout,
+# so the gates are the plain ones, with 2.1 fF. At SS with 40 ps coming in,
+# ICGx5 reaches 45 ps with 16 fF and ICGx3 with 10 fF, against about 1.3 fF a
+# register on the placement estimate: a gate clocks 10 registers at most, and
+# parts of 6 or fewer take ICGx3.
+export CLOCK_GATE_FANOUT = 10
+export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_SL
+export CLOCK_GATE_SMALL = 6
+export CLOCK_GATE_SMALL_CELL = ICGx3_ASAP7_75t_SL
 # Hold repair aims 4 ps past the 8 ps uncertainty. R7's routed hold read
 # 1 ps under the flow's estimate at FF.
 export HOLD_SLACK_MARGIN = 4

@@ -170,8 +170,9 @@ clock-tree-check-placed: $(PLACE_DEF)
 	grep -qx 'CLOCK_TREE FAIL' $(CHECKS_DIR)/clock_tree_placed.log
 
 # Clock-path transition limits of 50 ps on mclk and fclk and of 30 ps on
-# tclk, under the final trees', must fail. In func tclk reaches only its trunk
-# to the test gates and the APB clock mux.
+# tclk, under the final trees', must fail, the mclk tree at load-enable clock
+# gate pins among others. In func tclk reaches only its trunk to the test
+# gates and the APB clock mux.
 clock-tree-check-slew: $(FINAL_DEF) $(HANDOFF_SPEF)
 	mkdir -p $(CHECKS_DIR)/clock_tree_slew
 	printf '%s\n' "source $(PROJECT_DIR)/constraints/func.sdc" 'set_max_transition 50 -clock_path [get_clocks {mclk fclk}]' \
@@ -181,6 +182,7 @@ clock-tree-check-slew: $(FINAL_DEF) $(HANDOFF_SPEF)
 	  | tee $(CHECKS_DIR)/clock_tree_slew.log
 	grep -q '^clock tree: mclk func SS: .*pins over the slew limit' $(CHECKS_DIR)/clock_tree_slew.log
 	grep -q '^clock tree: tclk func SS: .*pins over the slew limit' $(CHECKS_DIR)/clock_tree_slew.log
+	grep -Eq '^FAIL  mclk func +SS: .* clock gate pins, [1-9][0-9]* of them over the limit' $(CHECKS_DIR)/clock_tree_slew.log
 	grep -qx 'CLOCK_TREE FAIL' $(CHECKS_DIR)/clock_tree_slew.log
 
 slvt-share: $(FINAL_DEF)

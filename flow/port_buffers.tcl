@@ -41,3 +41,42 @@ foreach port [get_ports *] {
   incr kept
 }
 utl::info FLW 940 "port buffers: $added added, $kept port nets kept"
+
+# An output's buffer stands at its pin, so that the port net stays short and
+# the long wire lies on the buffer's input, where repair can buffer it.
+# Placement left some beside their registers: in the first gated layout the
+# buffer of dfi_wrdata[17] stood 97 um from its pin and gave 103 ps there,
+# against the 100 ps limit.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if { [$bterm getIoType] != "OUTPUT" } {
+    continue
+  }
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set pin_x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+  set pin_y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+  lassign [$driver getLocation] x y
+  if { abs($x - $pin_x) + abs($y - $pin_y) <= 20000 } {
+    continue
+  }
+  set x [expr { min(max($pin_x, [$core xMin]), [$core xMax] - [[$driver getMaster] getWidth]) }]
+  set y [expr { min(max($pin_y, [$core yMin]), [$core yMax] - [[$driver getMaster] getHeight]) }]
+  $driver setLocation $x $y
+  incr moved
+}
+utl::info FLW 941 "$moved output buffers moved to their pins"

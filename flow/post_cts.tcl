@@ -49,6 +49,86 @@ proc inst_centre { inst } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
+# Load-enable clock gates back in, at the leaf level. Each gate's registers
+# are split by location into parts of CLOCK_GATE_FANOUT at most, and each part
+# gets a gate of its own at its centre, fed from the net of the leaf buffer
+# that clocked most of the part. A part of CLOCK_GATE_SMALL registers or fewer
+# takes the smaller gate, whose clock pin loads the tree less. Leaf buffers
+# left without loads go.
+source $::env(FLOW_DIR)/location_groups.tcl
+set gate_parts 0
+set leaves_removed 0
+set touched_leaves [dict create]
+foreach entry $::load_gates {
+  lassign $entry gate_name gated_name sinks
+  set gate [$block findInst $gate_name]
+  set registers {}
+  foreach sink $sinks {
+    lappend registers [$block findInst [lindex $sink 0]]
+  }
+  set part_index 0
+  foreach part [location_groups $registers $::env(CLOCK_GATE_FANOUT)] {
+    if { [llength $part] <= $::env(CLOCK_GATE_SMALL) } {
+      set master [[ord::get_db] findMaster $::env(CLOCK_GATE_SMALL_CELL)]
+    } else {
+      set master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+    }
+    if { $part_index == 0 } {
+      set part_gate $gate
+      $part_gate swapMaster $master
+      set part_net [$block findNet $gated_name]
+    } else {
+      set part_gate [odb::dbInst_create $block $master "${gate_name}_$part_index"]
+      foreach pin {ENA SE} {
+        [$part_gate findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set part_net [odb::dbNet_create $block "${gated_name}_$part_index"]
+      [$part_gate findITerm GCLK] connect $part_net
+    }
+    $part_net setSigType CLOCK
+
+    # the leaf that clocked most of the part
+    set votes [dict create]
+    foreach register $part {
+      set leaf_net [[$register findITerm CLK] getNet]
+      dict incr votes [$leaf_net getName]
+    }
+    set leaf_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    set leaf_driver [net_driver [$block findNet $leaf_name]]
+    if { $leaf_driver == "NULL" || ![regexp {^BUFx} [[$leaf_driver getMaster] getName]] } {
+      utl::error FLW 935 "part $part_index of $gate_name has no leaf buffer above it"
+    }
+    foreach register $part {
+      set iterm [$register findITerm CLK]
+      dict set touched_leaves [[$iterm getNet] getName] 1
+      $iterm disconnect
+      $iterm connect $part_net
+    }
+    [$part_gate findITerm CLK] connect [[$leaf_driver findITerm A] getNet]
+    lassign [centre $part] x y
+    $part_gate setLocation $x $y
+    $part_gate setPlacementStatus PLACED
+    incr part_index
+    incr gate_parts
+  }
+}
+foreach leaf_name [dict keys $touched_leaves] {
+  set leaf_net [$block findNet $leaf_name]
+  set loads 0
+  foreach iterm [$leaf_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  set driver [net_driver $leaf_net]
+  if { $loads == 0 && $driver != "NULL" && [regexp {^BUFx} [[$driver getMaster] getName]] } {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $leaf_net
+    incr leaves_removed
+  }
+}
+utl::info FLW 936 "[llength $::load_gates] clock gates back in as $gate_parts gates at the leaf level, $leaves_removed leaf buffers removed"
+
 # Each macro clock pin gets a buffer of its own beside the nearest leaf
 # buffer of its clock, fed from the same net, so that it is clocked with the
 # registers around it. A macro clock pin loads a leaf as much as 40 flops.
@@ -95,6 +175,57 @@ detailed_placement
 
 source $::env(FLOW_DIR)/test_clock_tree.tcl
 source $::env(FLOW_DIR)/timing_modes.tcl
+estimate_parasitics -placement
+
+# The gates' clock pins load the nets above the leaves more than the leaf
+# buffers they replaced did, so each slow net there gets a stronger driver or
+# a second one, at the same depth.
+source $::env(FLOW_DIR)/clock_slews.tcl
+for { set pass 1 } { $pass <= 12 } { incr pass } {
+  lassign [strengthen_clock_drivers 45.0] slow_nets changed
+  utl::info FLW 937 "tree pass $pass: $slow_nets clock nets over 45 ps, $changed drivers made stronger or split"
+  if { $changed == 0 } {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# The levels above the leaves take the strongest buffer once the tree
+# stands, and so do the macro clock buffers: release 1.2's tree kept four
+# third-level mclk buffers at BUFx8 and BUFx6f, which cost 10 to 15 ps on
+# every register below them.
+set strongest [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set upsized 0
+foreach root_cell {u_mclk_controller.u_combine.u_cell u_fclk_controller.u_combine.u_cell} {
+  set pending [list [[[$block findInst $root_cell] findITerm Y] getNet]]
+  while { [llength $pending] > 0 } {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] || ![regexp {^BUFx} [[$inst getMaster] getName]] } {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      set leaf 0
+      foreach load [$output getITerms] {
+        if { [$load isInputSignal] && [register_clock_pin $load] } {
+          set leaf 1
+          break
+        }
+      }
+      if { !$leaf } {
+        if { [$inst getMaster] != $strongest } {
+          $inst swapMaster $strongest
+          incr upsized
+        }
+        lappend pending $output
+      }
+    }
+  }
+}
+utl::info FLW 939 "$upsized clock buffers above the leaves made BUFx16f"
+detailed_placement
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/balance_test_clock.tcl
 report_clock_skew -setup

@@ -42,53 +42,9 @@ set_case_analysis 0 [get_ports test_mode]
 # nets read up to 11 ps above their global-route estimate.
 estimate_parasitics -global_routing
 set clock_slew_aim 45.0
-set stronger_buffer [dict create BUFx4 BUFx6f BUFx6f BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f]
 source $::env(FLOW_DIR)/clock_slews.tcl
-set slow_drivers [dict create]
-foreach entry [slow_clock_nets $clock_slew_aim] {
-  lassign $entry driver net worst
-  dict set slow_drivers [$driver getName] $worst
-}
-set strengthened 0
-dict for { name worst } $slow_drivers {
-  set inst [[ord::get_db_block] findInst $name]
-  if { ![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size flavor] } {
-    utl::warn FLW 956 "clock driver $name ([[$inst getMaster] getName]) is not a buffer, [format %.1f $worst] ps"
-    continue
-  }
-  if { [dict exists $stronger_buffer $size] } {
-    $inst swapMaster [[ord::get_db] findMaster "[dict get $stronger_buffer $size]$flavor"]
-    incr strengthened
-    continue
-  }
-
-  # the largest buffer already: a copy beside it takes the loads west of
-  # their median, so that each drives half the net
-  set net [[$inst findITerm Y] getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $x $iterm]
-    }
-  }
-  set loads [lsort -integer -index 0 $loads]
-  set copy [odb::dbInst_create [ord::get_db_block] [$inst getMaster] "${name}_split"]
-  set copy_net [odb::dbNet_create [ord::get_db_block] "[$net getName]_split"]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$inst findITerm A] getNet]
-  [$copy findITerm Y] connect $copy_net
-  foreach entry [lrange $loads 0 [expr { [llength $loads] / 2 - 1 }]] {
-    set iterm [lindex $entry 1]
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  lassign [$inst getLocation] x y
-  $copy setLocation $x $y
-  $copy setPlacementStatus PLACED
-  incr strengthened
-}
-utl::info FLW 955 "[dict size $slow_drivers] clock nets over [format %.0f $clock_slew_aim] ps, $strengthened drivers made stronger or split"
+lassign [strengthen_clock_drivers $clock_slew_aim] slow_nets strengthened
+utl::info FLW 955 "$slow_nets clock nets over [format %.0f $clock_slew_aim] ps, $strengthened drivers made stronger or split"
 if { $strengthened > 0 } {
   repair_timing_helper -hold
 }

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/scan_common.tcl
+source $::env(FLOW_DIR)/location_groups.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -134,18 +135,6 @@ proc port_location { bterm } {
   return [list $x $y]
 }
 
-proc centre { insts } {
-  set sum_x 0
-  set sum_y 0
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set count [llength $insts]
-  return [list [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
-}
-
 # Drivers left without loads go, back to the first net that still has some.
 proc remove_unloaded { net } {
   if { [llength [$net getBTerms]] > 0 } {
@@ -258,34 +247,6 @@ close $record
 # so that every net of the tree spans a compact patch. Runs of a chain, as R9 grouped the leaves, jump between bands and
 # domains, and the levels above them spanned the die: the transition limit
 # then cost 939 repair buffers on the leaf nets.
-proc location_groups { insts most } {
-  if { [llength $insts] <= $most } {
-    return [list $insts]
-  }
-  set keyed {}
-  set x_min 1e18
-  set x_max -1e18
-  set y_min 1e18
-  set y_max -1e18
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
-    lappend keyed [list $x $y $inst]
-    set x_min [expr { min($x_min, $x) }]
-    set x_max [expr { max($x_max, $x) }]
-    set y_min [expr { min($y_min, $y) }]
-    set y_max [expr { max($y_max, $y) }]
-  }
-  set axis [expr { $x_max - $x_min >= $y_max - $y_min ? 0 : 1 }]
-  set ordered {}
-  foreach entry [lsort -integer -index $axis $keyed] {
-    lappend ordered [lindex $entry 2]
-  }
-  # halves on a multiple of the fanout, so that the parts come out full
-  set parts [expr { ([llength $ordered] + $most - 1) / $most }]
-  set cut [expr { ($parts / 2) * $most }]
-  return [concat [location_groups [lrange $ordered 0 [expr { $cut - 1 }]] $most] \
-            [location_groups [lrange $ordered $cut end] $most]]
-}
 
 proc enable_level { loads pin name buffer_name cell fanout } {
   set drivers {}
@@ -300,10 +261,18 @@ proc enable_level { loads pin name buffer_name cell fanout } {
   return $drivers
 }
 
-foreach inst $scan_flops {
+# the load-enable clock gates open on scan enable and join its leaves
+set enable_loads $scan_flops
+foreach iterm [$scan_enable getITerms] {
+  set inst [$iterm getInst]
+  if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] == "SE" && [string match ICG* [[$inst getMaster] getName]] } {
+    lappend enable_loads $inst
+  }
+}
+foreach inst $enable_loads {
   [$inst findITerm SE] disconnect
 }
-set leaf_buffers [enable_level $scan_flops SE scan_enable_leaf scan_enable_leaf_buffer \
+set leaf_buffers [enable_level $enable_loads SE scan_enable_leaf scan_enable_leaf_buffer \
   $::env(SCAN_ENABLE_BUFFER) $::env(SCAN_ENABLE_FANOUT)]
 set level 0
 set loads $leaf_buffers

@@ -26,7 +26,7 @@ FIELDS = {"domain": str, "clock": str, "registers": int, "macros": int, "others"
           "controller": float, "insertion_max": float, "insertion_min": float, "latest": str,
           "earliest": str}
 CLOCK_FIELDS = {"clock": str, "pins": int, "sinks": int, "slew_max": float, "slew_pin": str, "slew_limit": str,
-                "slew_over": int}
+                "slew_over": int, "gate_pins": int, "gate_over": int}
 
 
 class Failure(Exception):
@@ -137,7 +137,8 @@ def judge(mode, corner, log, domains):
         if fields["slew_over"]:
             problems.append(f"{fields['slew_over']} pins over the slew limit")
         print(f"{'FAIL' if problems else 'PASS'}  {clock} {mode:7s} {corner}: "
-              f"{fields['pins']} tree pins ({fields['sinks']} sinks), "
+              f"{fields['pins']} tree pins ({fields['sinks']} sinks, {fields['gate_pins']} clock gate pins, "
+              f"{fields['gate_over']} of them over the limit), "
               f"slew max {fields['slew_max']:.1f} ps ({limit}) at {fields['slew_pin']}")
         if problems:
             results.append(f"{clock} {mode} {corner}: {', '.join(problems)}")

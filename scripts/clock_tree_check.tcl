@@ -48,19 +48,26 @@ proc pass_through { pin } {
   return [expr { [get_property $cell is_buffer] || [get_property $cell is_inverter] }]
 }
 
+# clock pin of a load-enable clock gate
+proc gate_clock_pin { pin } {
+  set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+  return [expr { [string match ICG* [get_name $cell]] && [get_name $pin] == "CLK" }]
+}
+
 proc output_pins { pin } {
   return [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
 }
 
-# loads of a net, through buffers and inverters
-proc walk { start_net } {
+# loads of a net, through buffers and inverters, and through clock gates
+# where asked
+proc walk { start_net { through_gates 0 } } {
   set ends {}
   set pending [list $start_net]
   while { [llength $pending] } {
     set net [lindex $pending end]
     set pending [lrange $pending 0 end-1]
     foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      if { [pass_through $load] } {
+      if { [pass_through $load] || ($through_gates && [gate_clock_pin $load]) } {
         foreach output [output_pins $load] {
           set next [get_nets -quiet -of_objects $output]
           if { $next != "" } {
@@ -142,6 +149,25 @@ proc clock_tree_pins { clock } {
   return [list $tree $sinks]
 }
 
+# Scan enable opens every load-enable clock gate in shift mode, but the timer
+# passes no rising edge through a gate whose test pin is held at 1, which
+# leaves the registers behind it unclocked. The case is moved from the port to
+# the scan flops' own pins, so that the gates pass the clock.
+if { $::env(CHECK_MODE) == "shift" } {
+  unset_case_analysis [get_ports test_scan_en]
+  set scan_pins {}
+  set enable_net [get_nets -quiet test_scan_en]
+  if { $enable_net == "" } {
+    error "no net test_scan_en"
+  }
+  foreach pin [walk $enable_net] {
+    if { ![string match ICG* [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]] } {
+      lappend scan_pins $pin
+    }
+  }
+  set_case_analysis 1 $scan_pins
+}
+
 set root_clock [dict create func {mclk mclk fclk fclk} capture {mclk mclk fclk fclk} shift {mclk tclk fclk tclk}]
 set root_gate [dict create func u_functional_gate capture u_functional_gate shift u_test_gate]
 
@@ -165,7 +191,7 @@ foreach domain $::env(CHECK_DOMAINS) {
 
   # combine output to the sinks
   set combine_output [get_pins [get_full_name $combine]/Y]
-  set sinks [walk [get_nets -of_objects $combine_output]]
+  set sinks [walk [get_nets -of_objects $combine_output] 1]
 
   set registers 0
   set macros 0
@@ -238,8 +264,18 @@ foreach clock [all_clocks] {
   set worst_slew 0.0
   set worst_slew_pin none
   set over 0
+  set gate_pins 0
+  set gate_over 0
   foreach pin $tree {
     set slew [get_property $pin slew_max]
+    set gate_pin 0
+    if { [string first / [get_full_name $pin]] >= 0 } {
+      set gate_pin [string match ICG* [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]]
+    }
+    incr gate_pins $gate_pin
+    if { $gate_pin && $limit != "none" && $slew > $limit } {
+      incr gate_over
+    }
     if { $worst_slew_pin == "none" || $slew > $worst_slew } {
       set worst_slew $slew
       set worst_slew_pin [get_full_name $pin]
@@ -251,7 +287,7 @@ foreach clock [all_clocks] {
       }
     }
   }
-  puts [format "CLOCK clock=%s pins=%d sinks=%d slew_max=%.1f slew_pin=%s slew_limit=%s slew_over=%d"\
-    $name [llength $tree] $tree_sinks $worst_slew $worst_slew_pin $limit $over]
+  puts [format "CLOCK clock=%s pins=%d sinks=%d slew_max=%.1f slew_pin=%s slew_limit=%s slew_over=%d gate_pins=%d gate_over=%d"\
+    $name [llength $tree] $tree_sinks $worst_slew $worst_slew_pin $limit $over $gate_pins $gate_over]
 }
 puts "TREE_DONE"
