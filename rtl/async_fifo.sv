@@ -18,7 +18,7 @@ module async_fifo #(
 
   localparam int DEPTH = 1 << ADDRESS_BITS;
 
-  logic [WIDTH-1:0] memory [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] memory;
 
   logic [ADDRESS_BITS:0] write_pointer_q;
   logic [ADDRESS_BITS:0] write_gray_q;

@@ -38,7 +38,7 @@ module dfi_write_data (
   );
 
   // slots in issue order
-  logic [5:0] slot_q [16];
+  logic [15:0][5:0] slot_q;
   logic [3:0] slot_write_pointer_q;
   logic [3:0] slot_read_pointer_q;
 

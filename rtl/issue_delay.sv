@@ -19,7 +19,7 @@ module issue_delay #(
   // fifo write
   logic [7:0]          time_q;
   logic [7:0]          stamp_q;
-  logic [7:0]          due_time_q [DEPTH];
+  logic [DEPTH-1:0][7:0] due_time_q;
   logic [DEPTH_BITS:0] write_pointer_q;
   logic [DEPTH_BITS:0] read_pointer_q;
   logic                empty;

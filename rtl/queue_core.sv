@@ -91,14 +91,14 @@ module queue_core
   logic [DEPTH-1:0]         recent_bank;
   logic [DEPTH-1:0]         recent_activate;
   logic [DEPTH-1:0]         dependency_valid;
-  logic [DEPENDENCY_BITS-1:0] dependency [DEPTH];
-  line_address_t            line [DEPTH];
+  logic [DEPTH-1:0][DEPENDENCY_BITS-1:0] dependency;
+  line_address_t [DEPTH-1:0] line;
   logic [PAYLOAD_BITS-1:0]  payload [DEPTH];
   logic [15:0]              arrived [DEPTH];
 
   // copy of the entry bank for the pick loop, kept apart from the readiness muxes so that
   // the loop does not carry their load
-  logic [5:0]               pick_bank [DEPTH];
+  logic [DEPTH-1:0][5:0]    pick_bank;
   logic [DEPTH-1:0]         bank_column_ready;
   logic [DEPTH-1:0]         bank_row_ready;
   logic [5:0]               arrival_bank;

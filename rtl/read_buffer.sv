@@ -55,7 +55,7 @@ module read_buffer (
 
   // tags are written at reservation and read in the read clock only after
   // the completed-line count has crossed, so they are stable when read
-  logic [9:0] tag_q [64];
+  logic [63:0][9:0] tag_q;
 
   for (genvar l = 0; l < 64; l++) begin : g_tag
     logic tag_clock;

@@ -79,7 +79,7 @@ module request_ingress #(
   end
 
   // slot free list
-  logic [5:0] free_slot_q [64];
+  logic [63:0][5:0] free_slot_q;
   logic [6:0] free_read_pointer_q;
   logic [6:0] free_write_pointer_q;
   logic [5:0] free_slot;
@@ -136,7 +136,7 @@ module request_ingress #(
   assign request_slot = free_slot;
 
   // slots awaiting data, in request order
-  logic [5:0] awaiting_slot_q [64];
+  logic [63:0][5:0] awaiting_slot_q;
   logic [6:0] awaiting_read_pointer_q;
   logic [6:0] awaiting_write_pointer_q;
   logic       awaiting_any;

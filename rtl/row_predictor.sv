@@ -27,7 +27,7 @@ module row_predictor
   logic [63:0]    active;
   logic [63:0]    accessed;
   logic [63:0]    reused;
-  logic [5:0]     row_hash [64];
+  logic [63:0][5:0] row_hash;
   logic [5:0]     command_hash;
   logic [5:0]     bank_hash;
 
