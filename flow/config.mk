@@ -28,6 +28,10 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
 export SKIP_REPORT_METRICS = 1
 
 # floorplan
+# The core of release 1.2, which the chip's floorplan holds: without it the
+# outline follows the synthesized area, and the clock-gated netlist shrank
+# the die to 234.848 x 119.610 um.
+export CORE_SIZE = 237.924 119.070
 include $(FLOW_PLAN_DIR)/outline.mk
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/setup_dont_use.tcl
 export FLOORPLAN_PLAN = $(FLOW_PLAN_DIR)/plan.tcl
@@ -102,7 +106,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # so the gates are the plain ones, with 2.1 fF. At SS with 40 ps coming in,
 # ICGx5 reaches 45 ps with 16 fF and ICGx3 with 10 fF, against about 1.3 fF a
 # register on the placement estimate: a gate clocks 10 registers at most, and
-# parts of 6 or fewer take ICGx3.
+# parts of 6 or fewer take ICGx3. They are SLVT, 8 ps faster than LVT at that
+# load, which lines the gated registers up with those on leaf buffers.
 export CLOCK_GATE_FANOUT = 10
 export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_SL
 export CLOCK_GATE_SMALL = 6

@@ -27,6 +27,8 @@ parser.add_argument("--mesh", nargs=2, required=True, metavar=("LAYER", "PERIOD"
 parser.add_argument("--plan", required=True, help="Tcl plan that the flow sources")
 parser.add_argument("--outline", required=True, help="make include with the die and core")
 parser.add_argument("--report", required=True, help="JSON record of the plan")
+parser.add_argument("--core-size", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                    help="a fixed core in um, in place of the one the cell area gives")
 args = parser.parse_args()
 
 
@@ -126,6 +128,9 @@ for inst in block.getInsts():
 core_area = (cell_area + macro_area) / UTILIZATION
 core_height = snap(math.sqrt(core_area / ASPECT), 0, row_height, +1)
 core_width = snap(core_area / core_height, 0, 2 * site_width, +1)
+if args.core_size:
+    core_width = snap(args.core_size[0], 0, 2 * site_width, +1)
+    core_height = snap(args.core_size[1], 0, row_height, +1)
 core = (CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + core_width, CORE_MARGIN + core_height)
 
 # The die width is rounded up so that the east edge lies as far past the last

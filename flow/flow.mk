@@ -117,7 +117,7 @@ $(FLOORPLAN_ODB): $(FLOW_STAMPS)/floorplan.hash
 	  --halo $(call FLOW_CONFIG_VALUE,MACRO_ROWS_HALO_X) $(call FLOW_CONFIG_VALUE,MACRO_ROWS_HALO_Y) \
 	  --mesh $(call FLOW_CONFIG_VALUE,MESH_TRACK_LAYER) $(call FLOW_CONFIG_VALUE,MESH_TRACK_PERIOD) \
 	  --plan $(FLOW_PLAN_DIR)/plan.tcl --outline $(FLOW_PLAN_DIR)/outline.mk --report $(FLOW_PLAN_DIR)/plan.json \
-	  > $(FLOW_BUILD)/floorplan/plan.log 2>&1 || { tail -20 $(FLOW_BUILD)/floorplan/plan.log; exit 1; }
+	  --core-size $(call FLOW_CONFIG_VALUE,CORE_SIZE) > $(FLOW_BUILD)/floorplan/plan.log 2>&1 || { tail -20 $(FLOW_BUILD)/floorplan/plan.log; exit 1; }
 	grep '^floorplan:' $(FLOW_BUILD)/floorplan/plan.log
 	cp $(FLOW_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
 	echo 'source $(abspath $(FLOW_SDC))' > $(ORFS_RESULTS)/1_2_yosys.sdc

@@ -169,13 +169,13 @@ clock-tree-check-placed: $(PLACE_DEF)
 	  | tee $(CHECKS_DIR)/clock_tree_placed.log
 	grep -qx 'CLOCK_TREE FAIL' $(CHECKS_DIR)/clock_tree_placed.log
 
-# Clock-path transition limits of 50 ps on mclk and fclk and of 30 ps on
+# Clock-path transition limits of 40 ps on mclk and fclk and of 30 ps on
 # tclk, under the final trees', must fail, the mclk tree at load-enable clock
-# gate pins among others. In func tclk reaches only its trunk to the test
-# gates and the APB clock mux.
+# gate pins among others (R13's gate pins read up to 45 ps, none over 50). In
+# func tclk reaches only its trunk to the test gates and the APB clock mux.
 clock-tree-check-slew: $(FINAL_DEF) $(HANDOFF_SPEF)
 	mkdir -p $(CHECKS_DIR)/clock_tree_slew
-	printf '%s\n' "source $(PROJECT_DIR)/constraints/func.sdc" 'set_max_transition 50 -clock_path [get_clocks {mclk fclk}]' \
+	printf '%s\n' "source $(PROJECT_DIR)/constraints/func.sdc" 'set_max_transition 40 -clock_path [get_clocks {mclk fclk}]' \
 	  'set_max_transition 30 -clock_path [get_clocks tclk]' > $(CHECKS_DIR)/clock_tree_slew/func.sdc
 	{ $(CLOCK_TREE_CHECK) --def $(FINAL_DEF) --spef '$(HANDOFF_DIR)/hooghly_mcs_{corner}.spef' --corners SS \
 	  --mode func=$(CHECKS_DIR)/clock_tree_slew/func.sdc --out $(CHECKS_DIR)/clock_tree_slew || true; } \
