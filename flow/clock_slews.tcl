@@ -26,9 +26,9 @@ proc slow_clock_nets { aim } {
 
 # Each driver of a slow clock net takes the next size up, and the largest
 # buffer or gate gets a copy beside it that takes the loads west of their
-# median, so that each drives half the net. A driver whose own input is over
-# the aim is left for a later pass. Returns the slow nets and the drivers
-# changed.
+# median, so that each drives half the net. A driver fed by a slow net that
+# can itself be mended is left for a later pass. Returns the slow nets and
+# the drivers changed.
 proc strengthen_clock_drivers { aim } {
   set stronger [dict create BUFx4 BUFx6f BUFx6f BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f ICGx3 ICGx4 ICGx4 ICGx5]
   set block [ord::get_db_block]
@@ -48,10 +48,20 @@ proc strengthen_clock_drivers { aim } {
       utl::warn FLW 956 "clock driver $name ([[$inst getMaster] getName]) is not a buffer or clock gate, [format %.1f $worst] ps"
       continue
     }
-    # a net slowed by the slew coming into its driver waits for the driver's
-    # own net to be mended
+    # a net slowed by the slew coming into its driver waits while the net
+    # above is slow and can be mended itself
     set input_pin [expr { [string match ICG* $size] ? "CLK" : "A" }]
-    if { [get_property [get_pins "[$inst getName]/$input_pin"] slew_max] > $aim } {
+    set upper NULL
+    set input_net [[$inst findITerm $input_pin] getNet]
+    if { $input_net != "NULL" } {
+      foreach iterm [$input_net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set upper [$iterm getInst]
+        }
+      }
+    }
+    if { $upper != "NULL" && [dict exists $slow_drivers [$upper getName]]
+         && [regexp {^(BUFx|ICGx)} [[$upper getMaster] getName]] } {
       continue
     }
     if { [dict exists $stronger $size] } {
