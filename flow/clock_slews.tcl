@@ -37,6 +37,29 @@ proc strengthen_clock_drivers { aim } {
     lassign $entry driver net worst
     dict set slow_drivers [$driver getName] $worst
   }
+
+  # a net over 30 loads is split whatever its slew, within the fanout limit of 32
+  set crowded [dict create]
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    set loads 0
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      } elseif { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    if { $loads > 30 && $driver != "NULL" && [regexp {^(BUFx|ICGx)} [[$driver getMaster] getName]] } {
+      dict set crowded [$driver getName] $loads
+      if { ![dict exists $slow_drivers [$driver getName]] } {
+        dict set slow_drivers [$driver getName] 0.0
+      }
+    }
+  }
   set changed 0
   set listed 0
   dict for { name worst } $slow_drivers {
@@ -64,7 +87,7 @@ proc strengthen_clock_drivers { aim } {
          && [regexp {^(BUFx|ICGx)} [[$upper getMaster] getName]] } {
       continue
     }
-    if { [dict exists $stronger $size] } {
+    if { [dict exists $stronger $size] && ![dict exists $crowded $name] } {
       $inst swapMaster [[ord::get_db] findMaster "[dict get $stronger $size]$flavor"]
       incr changed
       continue
