@@ -93,6 +93,12 @@ proc strengthen_clock_drivers { aim } {
       continue
     }
 
+    # a copy of the root buffer would load the controller's output, which
+    # no step here can strengthen
+    if { $upper != "NULL" && ![regexp {^(BUFx|ICGx)} [[$upper getMaster] getName]] } {
+      utl::warn FLW 959 "clock driver $name is fed by [$upper getName] and is not split"
+      continue
+    }
     set output_pin [expr { [string match ICG* $size] ? "GCLK" : "Y" }]
     set net [[$inst findITerm $output_pin] getNet]
     set loads {}
