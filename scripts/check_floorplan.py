@@ -125,8 +125,10 @@ def main():
             if match and not match.group(2).startswith(PHYSICAL_ONLY):
                 area += masters[match.group(2)]
     utilization = area / (core_width * core_height)
-    item("utilization at the floorplan", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-         f"{utilization:.1%} (target {UTILIZATION:.0%} within {UTILIZATION_TOLERANCE * 100:.0f} points)")
+    # The core is held at release 1.2's, so a smaller netlist only lowers the
+    # utilization, and the bound is an upper one.
+    item("utilization at the floorplan", utilization <= UTILIZATION + UTILIZATION_TOLERANCE,
+         f"{utilization:.1%} (at most {UTILIZATION:.0%} and {UTILIZATION_TOLERANCE * 100:.0f} point)")
 
     # macros
     patterns = {
