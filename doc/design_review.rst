@@ -6,8 +6,9 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it. Findings DR-1 to DR-14 come from the first review
 and R2-1 to R2-5 from a second review of the plan. L-1 onwards were found
 later by the models, the testbench and the layout runs, C-1 to C-10 by a
-review of the first whole sign-off run (R4), and E-1 to E-5 by a review of
-release 1.1. Each row gives the failing
+review of the first whole sign-off run (R4), E-1 to E-5 by a review of
+release 1.1, and CG-1 to CG-4 by a review of the plan to gate the clocks of
+the load-enabled registers (release 1.3). Each row gives the failing
 case, its severity, the fix now in Hooghly-MCS specification or Hooghly-MCS
 interface, and the test or run that covers it. The Murphi models run under
 ``make model``, and their counterexamples C1 to C12 are listed in Hooghly-MCS
@@ -527,4 +528,65 @@ specification, section Model checking.
        sign-off run, counted by group, beside R7's, in place of R4's.
      - README, the records of R9 and R10, integration notes (section
        Power)
+   * - CG-1
+     - A write W to line L sits in write entry 2 and a read R to L is
+       written into read entry 0, recording entry 2. W is picked in cycle t,
+       and R's dependency valid bit clears at edge t+2, in a cycle with no
+       queue write. With the entry's fields behind a gate opened only by the
+       queue write, the bit stays set, R never becomes ready and the hazard
+       runs hang.
+     - High
+     - Only the fields written at the queue write and nowhere else are
+       gated (line, bank copy, payload, arrival time, the dependency's entry
+       number). The dependency valid bit and the other per-entry flags stay
+       on the free clock (Hooghly-MCS specification, section Clock gating).
+     - Bench runs hazards, workload and the DR-9 and write-read-write cases
+       on the gated RTL and netlists; the gated netlist proved equal to the
+       RTL frozen at 233b179 (make equivalence-frozen)
+   * - CG-2
+     - A gate of the kit's smallest size reaches the 60 ps clock slew at SS
+       with about four flops, so gating some 8,000 flops takes about 1,800
+       gates and one more buffered level, which puts the shift insertion
+       past 380 ps, or the mclk skew past 60 ps if the level is added only
+       above the gates.
+     - High
+     - The gates stand at the leaf level in place of leaf buffers, with
+       the tree's depth kept. The tree is built with every register on the
+       free clock, then each gate's registers are split by location into
+       parts of at most 10 with a gate of their own fed from the net above
+       the nearest leaf buffer. Slow nets above them get stronger or second
+       drivers, and every buffer above the leaves is then sized up. A trial
+       tree gives the shift insertion of both fast trees before the layout
+       goes further. The clock-tree check, the slew check and the tree
+       scripts walk through the gates.
+     - Trial trees of the gated netlist at the tree stage (record R13), the
+       own clock-tree check on the routed layout and its slew demonstration,
+       which must see gate pins fail under a 40 ps limit
+   * - CG-3
+     - The write-data beat (320 fclk flops) and the DFI read slice (160
+       mclk flops) load in every cycle from a port, and only the port's
+       valid input marks a beat before its capturing edge. An enable
+       registered from a flop opens the gate one edge late and loses a
+       line's first beat; the port itself as the enable puts a 360 ps input
+       onto some 80 gate enables.
+     - Medium
+     - These registers stay ungated; they have no hold multiplexer and are
+       not among the 10,830.
+     - Bench runs workload and hazards; the enable list of the
+       specification, section Clock gating
+   * - CG-4
+     - A closed gate still draws its internal energy and the charge of its
+       clock pin in the tree at every edge. Left out of the break-even,
+       every group is gated, groups busy 72 to 87% of cycles included, and
+       about 1,800 small gates cost 3.4 to 4.5 mW.
+     - Medium
+     - The break-even counts each gate's internal energy, its clock pin and
+       its share of the tree above it (1.2 to 3.4 flops a gate at the
+       measured activities), and the expected saving was written down
+       before the RTL changed (65.0 mW against the aim of 70.0 mW). The
+       first gated layout showed the DC gates' 5.7 fF clock pins costing
+       1.7 mW in the level above, so the gates are the plain ones with
+       2.1 fF.
+     - Record of the activity and break-even study; the power check of the
+       closing run (record R13)
 

@@ -12,6 +12,15 @@ it. R9 moved the fclk pin and the non-data mesh pins, which R10 keeps, and
 R10's buffering changes the clock insertion and the boundary timing (section
 Changes in R9 and R10). Its chains follow its own placement.
 
+The hand-off LEF and Liberty files in the repository are now those of the
+clock-gated layout G7 of release 1.3, which is not made yet (Hooghly-MCS
+runs, record R13). G7's LEF equals release 1.2's: the outline and pins are
+unchanged. Its Liberty views carry G7's boundary timing, which these notes
+do not describe yet, and release 1.2's views stand at its commit ed7986b.
+The figures below are release 1.2's until release 1.3 rebuilds these notes,
+with the change in power per copy and the load step when the gates open at
+the start of a burst.
+
 
 Pins
 ====

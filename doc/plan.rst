@@ -577,6 +577,119 @@ lockup latch is needed. The synchronizer flops and the clock controllers' flops
 stay off the chains. In the RTL ``test_scan_out`` is tied low.
 
 
+Clock gating
+------------
+
+Registers that load only under an enable are clocked through ``clock_gate``,
+the kit's latch-based gate, one gate for each member of a group (an entry,
+a word, a bank). The gate's enable is the register's load enable, or-ed with
+its synchronous reset where it has one, since a closed gate would also
+block the reset, and its test enable is ``test_scan_en``. The registers
+behind a gate have no hold multiplexer, and every output of the block in
+every cycle is that of the RTL before gating. Each enable comes from flops
+through short logic, never from the pick loop's grant of the same cycle or
+straight from a port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 18 40
+
+   * - Group
+     - Clock
+     - Flops
+     - Enable of member i
+   * - Write queue entry: ``line``, ``pick_bank``, ``payload``,
+       ``arrived``, ``dependency``
+     - mclk
+     - 24 x 69
+     - queue write of entry i
+   * - Read queue entry, the same fields
+     - mclk
+     - 24 x 66
+     - queue write of entry i
+   * - Request FIFO word
+     - fclk
+     - 32 x 45
+     - FIFO write of word i
+   * - Slot release FIFO word
+     - mclk
+     - 4 x 6
+     - FIFO write of word i
+   * - Open row of bank i
+     - mclk
+     - 64 x 16
+     - activate of bank i
+   * - Row hash of bank i
+     - mclk
+     - 64 x 6
+     - activate of bank i
+   * - Read-buffer tag of line i
+     - mclk
+     - 64 x 10
+     - tag write of line i
+   * - Issue-delay stamps, read and write
+     - mclk
+     - 2 x 16 x 8
+     - issue at write pointer i
+   * - Write slot list
+     - mclk
+     - 16 x 6
+     - write issue at pointer i
+   * - Free slot list
+     - fclk
+     - 64 x 6
+     - slot release at pointer i, or traffic reset
+   * - Awaiting slot list
+     - fclk
+     - 64 x 6
+     - write allocation at pointer i
+   * - APB settings, mclk copy
+     - mclk
+     - 233
+     - apply load, or mclk reset
+   * - Arrival stage
+     - mclk
+     - 67
+     - request pop
+   * - DFI write data
+     - mclk
+     - 160
+     - a beat of a burst, or reset
+   * - Read return beat and tag
+     - fclk
+     - 330
+     - a beat leaving, or reset
+
+That is 8,662 flops behind 456 gates in the RTL. The rest of the 10,830
+registers with an enable stay on the free clock. The per-entry flags that
+change between queue writes (dependency valid, bank open, row hit, recent,
+last, starved, waited) stay there, because a gate opened only by the queue
+write would block those updates. So do the registers whose enable is the
+pick loop's grant of the same cycle (valid bits, age matrix rows), the
+running timers and counters, groups of one or two flops, which are under the
+break-even, the request FIFO's head register, synchronizers, Gray pointers,
+the clock controllers and the APB register file's pclk flops. The write-data
+beat (320 fclk flops) and the DFI read slice (160 mclk flops) load in every
+cycle from a port and have no enable.
+
+The gates stand at the leaf level of the tree, in place of leaf buffers, so
+gated and ungated flops see the same number of stages. The layout splits
+each gate's registers by location into parts of at most 10 and gives each
+part a gate of its own at its centre, fed from the net above the nearest
+leaf buffer: ``ICGx5_ASAP7_75t_SL``, or ``ICGx3_ASAP7_75t_SL`` for 6
+registers or fewer. Both have a 2.1 fF clock pin, against 5.7 fF for the kit's DC
+gates. The enables are timed as the gates' clock gating checks in every mode
+by the constraints as they stand.
+
+In shift mode ``test_scan_en`` is high and opens every gate, so tclk reaches
+every scan flop. In capture mode it is low, and the gates follow their
+enables at the functional rate. The test protocol changes ``test_scan_en``
+only while tclk is held low and no functional pulse passes. A gate's latch
+starts unknown and is known after its clock's first low phase; with the
+clock running during reset and the reset in the enable, every gated flop
+with a reset takes it.
+
+
 Resets
 ======
 
@@ -886,11 +999,14 @@ Clock tree
 ==========
 
 Each fast domain's tree is built from its controller's output, with the
-controller placed next to its clock pin. Both trees reach both buffer rows,
+controller placed next to its clock pin. The load-enable clock gates stand at
+its leaf level (section Clock gating). Both trees reach both buffer rows,
 since every buffer macro has one port on each clock. The insertion delay from
 the pin, controller included, is at most 380 ps, of which about 70 ps is in the
 controller, so the tree itself has about 310 ps. Skew is at most 60 ps in each
-of mclk and fclk, in every mode. Clock buffers are LVT.
+of mclk and fclk, in every mode. Clock buffers are LVT, and the load-enable
+clock gates SLVT, which lines the gated registers up with those on leaf
+buffers.
 
 
 Timing budgets
@@ -987,6 +1103,12 @@ enable and data inputs of all 20 register files (78 each), the write masks of
 the read buffer (64 each) and the 42 inputs of each predictor SRAM, 2,368 in
 all. At 2 to 5 HB cells each they take 4,700 to 11,800 cells, and flop hold and
 the tree about 3,900 more.
+
+With the clock gating of release 1.3 the hold multiplexers of 8,662 flops
+go: synthesis gives 58,435 cells in place of 73,222, and the gated layout
+places 75,539 to 77,419 standard cells in the layouts G2 to G6 (record R13)
+against release 1.2's 87,439.
+Nothing is added to restore the planned count.
 
 The plan's logic estimate at ``QUEUE_DEPTH`` = 40, before ASAP7 buffering, is
 about 61,000 cells.

@@ -230,6 +230,50 @@ final DEF, byte for byte.
      - as R10
      - as R10
      - as R10
+   * - G1 first clock-gated layout, ``ICGx8DC`` gates (record R13)
+     - GDS; sign-off slack, electrical and power
+     - +35.1 (sign-off)
+     - 0
+     - -8.5 (FF, macro address)
+     - not read
+     - not read
+     - 77,273 placed cells; 71.69 mW; one output pin at 101.6 ps
+   * - G2 plain gates of up to 10 registers, ingress slot lists gated
+       (record R13)
+     - GDS; sign-off slack, electrical and power
+     - +13.6 (sign-off, mesh write data)
+     - 0
+     - +0.7
+     - not read
+     - not read
+     - 75,539 placed cells; 67.51 mW; one output pin at 103.0 ps
+   * - G3 levels above the leaves sized up (record R13)
+     - GDS; routed tree read only
+     - not measured
+     - not measured
+     - not measured
+     - not read
+     - not read
+     - not read
+   * - R13 whole sign-off run with --record on layout G4 (SLVT gates,
+       output buffers at their pins), whose outline had shrunk with the
+       synthesized area (record R13)
+     - whole sign-off, SIGNOFF FAIL (rtl, IR), 28 checks passed
+     - +5.2 (sign-off)
+     - 0
+     - +6.1
+     - not read
+     - sign-off drc passed
+     - 75,845 placed cells; die 234.848 x 119.610 um; 68.64 mW
+   * - G5 to G7 the released outline held, the gated arrays packed, the
+       tree passes mended (record R13)
+     - GDS; sign-off slack, electrical, power and IR; own checks
+     - +8.1 (sign-off)
+     - 0
+     - +8.3
+     - not read
+     - not read
+     - 76,371 placed cells; 67.90 mW; G6: +8.9 ps, +7.4 ps, 77,419 cells, 68.33 mW; G7 in record R13
 
 Records: `first synthesis and queue depth <01-synthesis-and-depth.rst>`_,
 `placed timing <02-placed-timing.rst>`_, `first route and sign-off
@@ -237,5 +281,7 @@ Records: `first synthesis and queue depth <01-synthesis-and-depth.rst>`_,
 <04-rtl-freeze-and-signoff.rst>`_, `closure after the review of R4
 <05-closure.rst>`_, `release 1.0 <06-release.rst>`_, `release 1.1 <07-release-1.1.rst>`_, `cell and power
 recovery <08-cell-recovery.rst>`_, `second attempt at the cell and power targets
-<09-cell-recovery-2.rst>`_, `release 1.2 <10-release-1.2.rst>`_. ``signoff.csv`` is written by the sign-off command's
+<09-cell-recovery-2.rst>`_, `release 1.2 <10-release-1.2.rst>`_, `activity and break-even of the
+load-enabled registers <11-gating-activity.rst>`_, `clock-gated layout
+<12-gated-layout.rst>`_. ``signoff.csv`` is written by the sign-off command's
 ``--record`` option in run R10.
