@@ -40,7 +40,7 @@ help:
 test: ci
 
 # lock, design and the testbench, by the sign-off command
-function:
+function: $(MACRO_POWER_VIEWS)
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
 # constraints and taps on the placed design
