@@ -85,7 +85,6 @@ ci:
 	$(MAKE) --no-print-directory route-drc
 	$(MAKE) --no-print-directory floorplan-check
 	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory equivalence-final
 	$(MAKE) --no-print-directory scan-shift
 
 # every result from a clean checkout, then the sign-off command and the
@@ -93,7 +92,12 @@ ci:
 # hand-off views come first, since the sign-off command compares them with
 # the committed ones. The own checks run beside the sign-off command, each
 # with its log in build/own-checks, and one that leaves no verdict fails.
-SIGNOFF_OWN_CHECKS := final-checks read-latency xcheck clocksim clocksim-routed scan-capture gate-race equivalence-frozen
+# The final netlist's equivalence with the RTL left CI once the layout split
+# the clock gates: on the gated layout G7 the checker was still searching
+# after 7 minutes of its hour. It runs here, and the sign-off command's equiv
+# check compares the final netlist with the synthesized one.
+SIGNOFF_OWN_CHECKS := final-checks read-latency xcheck clocksim clocksim-routed scan-capture gate-race equivalence-frozen \
+  equivalence-final
 # each of these passes only when its check fails on a bad input
 SIGNOFF_DEMOS := final-check-demos xcheck-inject floorplan-check-demo scan-capture-demos clocksim-routed-demo \
   gate-race-demo equivalence-frozen-demo
