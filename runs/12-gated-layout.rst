@@ -289,11 +289,12 @@ What is open
   boundary timing and the load step when the gates open at the start of a
   burst are still to be stated for the chip.
 - ``make equivalence-final`` on G7's netlist was still searching after 7
-  minutes of its hour when this record was written, and has no verdict here;
+  minutes of its hour and was stopped by hand, so it has no verdict;
   it left CI (``make test``) for the own checks of ``make signoff``, and the
   sign-off command's equiv check (final netlist against the synthesized one)
   passed on G4. CI's other steps passed on G7: placed and routed slack (with
   the pending hold row), router DRC, the floorplan check and the early
-  sign-off run; the scan shift simulation of G7 had not finished.
+  sign-off run, and the scan shift simulation through all 16 chains
+  (``SCAN_SHIFT PASS``, 21,770 output bits, 0 errors).
 - Every macro figure still rests on typical-only macro views with a 10%
   derate.
