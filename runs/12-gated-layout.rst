@@ -31,7 +31,7 @@ synchronizer) and control 95 and 96. The prover tried none of them for
 equivalence, since the gated design has latch cells that it does not model.
 
 Equivalence: the synthesized gated netlist is equal to the gated RTL
-(``make eqcheck``) and to the RTL frozen at 233b179 (``make
+(``make equivalence``) and to the RTL frozen at 233b179 (``make
 equivalence-frozen``), both ``Verdict: EQUIVALENT (exit 0)`` with
 ``test_scan_en`` and ``test_mode`` at 0. Together they prove the gated RTL
 sequentially equal to the frozen RTL with each gate taken as its flops' load
@@ -57,9 +57,9 @@ memories with a write clock per element, which Yosys cannot map to flops
 incompatible with other clocks``). Commit ecd5e35 declares those arrays
 packed, which leaves the logic as it was. The function checks on that RTL
 gave the same figures: 18 of 18 bench runs, 100% coverage, 27 of 30 and 18
-of 20 mutants, the same survivors. Its netlist passes ``make eqcheck``, but
+of 20 mutants, the same survivors. Its netlist passes ``make equivalence``, but
 ``make equivalence-frozen`` is now INCONCLUSIVE after 22 minutes: the packed
-arrays' flops are named by a flat bit index (``line[105]``), which eqcheck
+arrays' flops are named by a flat bit index (``line[105]``), which the equivalence check
 cannot pair with the frozen RTL's two-index registers. The proof against the
 frozen RTL therefore stands for the RTL of da0a38c, and for ecd5e35 only
 through the unchanged logic; the check fails and stays listed.
