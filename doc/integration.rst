@@ -872,10 +872,12 @@ The PHY must:
 * raise ``dfi_init_complete`` only after the DRAM has been initialized,
   trained and calibrated, since the block issues no mode register, ZQ or
   training command,
+* keep ``dfi_init_complete`` high once it has risen, except while
+  ``mclk_rst_n`` is low,
 * take ``dfi_wrdata`` in the cycles of ``dfi_wrdata_en``, with
   ``T_WRDATA_EN`` programmed to the PHY's write latency,
 * return the four slices of each read in order with ``dfi_rddata_valid``,
-  each within 32 mclk cycles after its ``dfi_rddata_en`` cycle, and the reads
+  each 1 to 32 mclk cycles after its ``dfi_rddata_en`` cycle, and the reads
   in command order.
 
 The DFI has no update, low-power or frequency-change interface. Periodic ZQ

@@ -245,7 +245,8 @@ DFI
      - in
      - mclk
      - south
-     - PHY and DRAM initialized, commands allowed
+     - PHY and DRAM initialized, commands allowed. Once it has risen it
+       stays high, except while ``mclk_rst_n`` is low
 
 APB
 ---
@@ -513,7 +514,8 @@ beat only while some accepted write request still awaits data: a beat
 presented while none does is dropped. It is not written to the write buffer,
 returns no credit and leaves the pairing of later beats into lines as it was.
 A beat without a credit that comes while a write awaits data is taken as that
-write's next beat.
+write's next beat. A write request awaits data from the cycle after it is
+accepted.
 
 Read return
 -----------
@@ -672,7 +674,7 @@ Read data
 
 For a RD in cycle c, ``dfi_rddata_en`` is high in the four cycles from
 c + ``T_RDDATA_EN`` on. The PHY returns the four slices in order with
-``dfi_rddata_valid``, each within 32 cycles after its ``dfi_rddata_en``
+``dfi_rddata_valid``, each 1 to 32 cycles after its ``dfi_rddata_en``
 cycle, and returns the data of successive RD commands in command order.
 Slices may be separated by gaps. A slice that no outstanding read claims, or
 that arrives during the guard, is dropped.
@@ -686,7 +688,10 @@ Transfers
 
 The APB port is an APB4 slave on pclk without wait states. Every transfer
 completes in its first access cycle with ``apb_pready`` high, except during a
-pclk reset, when ``apb_pready`` stays low. ``apb_prdata`` and ``apb_pslverr``
+pclk reset, when ``apb_pready`` stays low. It is high again from the third
+pclk edge after ``pclk_rst_n`` rises, or the fourth when the pin changes close
+to an edge. A transfer held through a pclk reset completes after it, on the
+reset register file. ``apb_prdata`` and ``apb_pslverr``
 are registered in the setup phase and held through the access phase.
 
 The registers are 32 bits wide at the offsets of the table below, and the
@@ -886,6 +891,7 @@ The block is specified only for settings that keep these rules:
   specification, section Page policy and row predictor) is in place before
   the bank's first precharge is allowed,
 * ``DRAIN_WRITES`` is at least 1,
+* ``STARVE_AGE`` and ``DRAIN_READ_AGE`` are at least 1,
 * the registers from ``T_RCD`` to ``T_RFC`` are applied only while no request
   is outstanding and no command is in flight, that is before the mesh sends
   its first request or while it is idle. The watermarks, ages,

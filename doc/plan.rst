@@ -364,7 +364,7 @@ entry. A read behind a read behind a write therefore waits on no write for the
 read-age rules, and the middle read still holds the drain. A drain starts on
 any of these:
 
-* the write count reaches ``WRITE_HIGH`` (a watermark drain),
+* the write count is at or above ``WRITE_HIGH`` (a watermark drain),
 * a read waits on a write whose data is complete (a dependency drain),
 * the read queue is empty and a write is ready to go (an idle drain).
 
@@ -444,9 +444,10 @@ Refresh
 -------
 
 Each rank counts ``T_REFI`` cycles while ``dfi_init_complete`` is high and
-adds one owed refresh at the end of each interval. Rank 1 starts half an
-interval after rank 0, so the ranks do not refresh together. While a refresh is
-owed the rank takes no activate, is closed with PREab once every open bank
+adds one owed refresh at the end of each interval. After an mclk reset rank
+1's first interval is ``T_REFI`` / 2, so the ranks refresh half an interval
+apart. A new ``T_REFI`` takes effect at the end of the interval in progress.
+While a refresh is owed the rank takes no activate, is closed with PREab once every open bank
 allows it (tRAS, tWR, tRTP), and takes REFab once all its banks are closed and
 tRP has passed. Column commands to rows already open continue meanwhile, so
 traffic can postpone a refresh. With five refreshes owed (four postponed) the
@@ -461,6 +462,15 @@ Latency and throughput
 
 A read to an open, idle bank reaches the DFI outputs at E4, four mclk cycles
 after the edge at which it is taken into the arrival stage. The limit is five.
+
+Seen at the ports, the RD of a read to an open, idle bank reaches the DFI
+outputs at most one fclk cycle and nine mclk cycles after the fclk edge that
+accepts the read. The request FIFO's write pointer changes one fclk cycle
+after that edge. The first synchronizer stage takes it at the next mclk edge,
+or at the one after when the change falls inside the flop's setup window. The
+second stage, the FIFO's output register and E0 follow one mclk cycle apart,
+and E4 four cycles after E0. Without the setup miss the bound is one fclk
+cycle and eight mclk cycles.
 
 Peak throughput is one 64-byte line per four mclk cycles on the DFI
 (19.2 GB/s), because a BL16 burst on the 40-bit subchannel carries the 640 bits
@@ -800,7 +810,9 @@ clear the request is one pclk period after the request was set, and the load
 takes at most 3.3 ns, so the load always comes first while mclk runs. The
 request synchronizer in mclk is kept out of the mclk reset. A request that
 reaches mclk during an mclk reset is acknowledged without a load, and a stale
-request is never loaded after the reset.
+request is never loaded after the reset. A write of CTRL.APPLY held through a
+pclk reset completes after it on the reset register file, so its APPLY loads
+the reset values.
 
 An mclk reset returns the mclk copies to their reset values while the APB
 registers keep the programmed values, so software must write CTRL.APPLY again
