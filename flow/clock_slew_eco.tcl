@@ -28,3 +28,14 @@ utl::info FLW 962 "routed clock nets over [format %.0f $clock_slew_aim] ps: $swa
 foreach entry $left {
   utl::warn FLW 963 "routed clock net $entry has no SLVT swap left"
 }
+
+# Setup misses on the routed wires, mostly port paths that hold repair padded
+# for clock arrivals that later moved, take threshold swaps alone, which keep
+# every footprint and wire. The constraints are read again in every mode, so
+# that the port budgets follow the routed tree. Hold is read again at
+# sign-off and in the routed slack check.
+source $::env(FLOW_DIR)/timing_modes.tcl
+report_worst_slack -max
+repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin 2
+report_worst_slack -max
+report_worst_slack -min

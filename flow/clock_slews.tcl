@@ -24,12 +24,57 @@ proc slow_clock_nets { aim } {
   return $found
 }
 
+proc input_loads { net } {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# whether a pass can still change a clock driver: a size up, or a split,
+# which needs a buffer or gate above it whose net is under the split limit,
+# and two loads
+proc clock_driver_changeable { inst stronger crowded slow_drivers split_limit } {
+  if { ![regexp {^(BUFx[0-9]+f?|ICGx[0-9]+(?:DC)?)_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] -> size] } {
+    return 0
+  }
+  if { [dict exists $stronger $size] && ![dict exists $crowded [$inst getName]] } {
+    return 1
+  }
+  set input_pin [expr { [string match ICG* $size] ? "CLK" : "A" }]
+  set output_pin [expr { [string match ICG* $size] ? "GCLK" : "Y" }]
+  set input_net [[$inst findITerm $input_pin] getNet]
+  if { $input_net == "NULL" } {
+    return 0
+  }
+  set upper NULL
+  foreach iterm [$input_net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set upper [$iterm getInst]
+    }
+  }
+  if { $upper == "NULL" || (![regexp {^(BUFx|ICGx)} [[$upper getMaster] getName]] && [input_loads $input_net] > 1) } {
+    return 0
+  }
+  if { [dict exists $slow_drivers [$upper getName]] && [dict get $slow_drivers [$upper getName]] > $split_limit } {
+    return 0
+  }
+  set output_net [[$inst findITerm $output_pin] getNet]
+  if { $output_net == "NULL" } {
+    return 0
+  }
+  return [expr { [input_loads $output_net] >= 2 }]
+}
+
 # Each driver of a slow clock net takes the next size up, and the largest
 # buffer or gate gets a copy beside it that takes the loads west of their
-# median, so that each drives half the net. A driver fed by a slow net that
-# can itself be mended is left for a later pass. Returns the slow nets and
-# the drivers changed.
-proc strengthen_clock_drivers { aim } {
+# median, so that each drives half the net. A driver fed by a slow net whose
+# driver a pass can still change is left for a later pass. Returns the slow
+# nets and the drivers changed.
+proc strengthen_clock_drivers { aim split_limit } {
   set stronger [dict create BUFx4 BUFx6f BUFx6f BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f ICGx3 ICGx4 ICGx4 ICGx5]
   set block [ord::get_db_block]
   set slow_drivers [dict create]
@@ -72,7 +117,9 @@ proc strengthen_clock_drivers { aim } {
       continue
     }
     # a net slowed by the slew coming into its driver waits while the net
-    # above is slow and can be mended itself
+    # above is slow and a pass can still mend it. The root buffer, fed by the
+    # controller, and a largest driver of one load are never changed, so
+    # nothing waits for them.
     set input_pin [expr { [string match ICG* $size] ? "CLK" : "A" }]
     set upper NULL
     set input_net [[$inst findITerm $input_pin] getNet]
@@ -84,7 +131,7 @@ proc strengthen_clock_drivers { aim } {
       }
     }
     if { $upper != "NULL" && [dict exists $slow_drivers [$upper getName]]
-         && [regexp {^(BUFx|ICGx)} [[$upper getMaster] getName]] } {
+         && [clock_driver_changeable $upper $stronger $crowded $slow_drivers $split_limit] } {
       continue
     }
     if { [dict exists $stronger $size] && ![dict exists $crowded $name] } {
@@ -93,10 +140,21 @@ proc strengthen_clock_drivers { aim } {
       continue
     }
 
-    # a copy of the root buffer would load the controller's output, which
-    # no step here can strengthen
-    if { $upper != "NULL" && ![regexp {^(BUFx|ICGx)} [[$upper getMaster] getName]] } {
-      utl::warn FLW 959 "clock driver $name is fed by [$upper getName] and is not split"
+    # A copy loads the net above, so none goes on a net over the split
+    # limit. The root's copy is the exception: it stands beside the root and
+    # adds one pin of 2.3 fF to the controller's net.
+    set root [expr { $upper != "NULL" && ![regexp {^(BUFx|ICGx)} [[$upper getMaster] getName]] }]
+    if { !$root && $upper != "NULL" && [dict exists $slow_drivers [$upper getName]]
+         && [dict get $slow_drivers [$upper getName]] > $split_limit } {
+      utl::warn FLW 960 "clock driver $name is not split, since the net of [$upper getName] above it is over [format %.0f $split_limit] ps"
+      continue
+    }
+
+    # A copy of the root buffer loads the controller's output, which no step
+    # here can strengthen: the root is split once, into two buffers. Five
+    # copies took that net to 123.5 ps in the gated layout G6.
+    if { $upper != "NULL" && ![regexp {^(BUFx|ICGx)} [[$upper getMaster] getName]] && [input_loads $input_net] > 1 } {
+      utl::warn FLW 959 "clock driver $name is fed by [$upper getName] and is not split again"
       continue
     }
     set output_pin [expr { [string match ICG* $size] ? "GCLK" : "Y" }]

@@ -177,12 +177,40 @@ source $::env(FLOW_DIR)/test_clock_tree.tcl
 source $::env(FLOW_DIR)/timing_modes.tcl
 estimate_parasitics -placement
 
+# The controller's output gate drives the wire to the tree's root across
+# half the die, and at 52 ps there it can take no copy of the root. A
+# trunk buffer beside the gate takes that wire, so the root net can be split
+# like any other.
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+foreach { domain root_cell } {mclk u_mclk_controller.u_combine.u_cell fclk u_fclk_controller.u_combine.u_cell} {
+  set gate [$block findInst $root_cell]
+  set root_net [[$gate findITerm Y] getNet]
+  set trunk [odb::dbInst_create $block $trunk_master ${domain}_trunk_buffer]
+  set trunk_net [odb::dbNet_create $block ${domain}_trunk_net]
+  $trunk_net setSigType CLOCK
+  foreach iterm [$root_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $trunk_net
+    }
+  }
+  [$trunk findITerm A] connect $root_net
+  [$trunk findITerm Y] connect $trunk_net
+  lassign [$gate getLocation] x y
+  $trunk setLocation $x $y
+  $trunk setPlacementStatus PLACED
+}
+detailed_placement
+estimate_parasitics -placement
+
 # The gates' clock pins load the nets above the leaves more than the leaf
 # buffers they replaced did, so each slow net there gets a stronger driver or
-# a second one, at the same depth.
+# a second one, at the same depth. A second driver goes only on a net under
+# 50 ps, the 60 ps limit less the 10 ps that routed clock nets read above
+# these estimates.
 source $::env(FLOW_DIR)/clock_slews.tcl
 for { set pass 1 } { $pass <= 12 } { incr pass } {
-  lassign [strengthen_clock_drivers 45.0] slow_nets changed
+  lassign [strengthen_clock_drivers 45.0 50.0] slow_nets changed
   utl::info FLW 937 "tree pass $pass: $slow_nets clock nets over 45 ps, $changed drivers made stronger or split"
   if { $changed == 0 } {
     break

@@ -39,11 +39,12 @@ set_case_analysis 0 [get_ports test_mode]
 # up to 74 ps at SS against the 60 ps limit. A clock net with a pin over
 # 45 ps on the global routes gets a stronger driver, or a second one, and
 # hold is repaired again for the clock arrivals that moved. Routed, such
-# nets read up to 11 ps above their global-route estimate.
+# nets read up to 11 ps above their global-route estimate, so a second
+# driver goes only on a net under 49 ps.
 estimate_parasitics -global_routing
 set clock_slew_aim 45.0
 source $::env(FLOW_DIR)/clock_slews.tcl
-lassign [strengthen_clock_drivers $clock_slew_aim] slow_nets strengthened
+lassign [strengthen_clock_drivers $clock_slew_aim 49.0] slow_nets strengthened
 utl::info FLW 955 "$slow_nets clock nets over [format %.0f $clock_slew_aim] ps, $strengthened drivers made stronger or split"
 if { $strengthened > 0 } {
   repair_timing_helper -hold
