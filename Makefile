@@ -60,16 +60,30 @@ route-slack: $(ROUTE_TIMING_ODB) $(ROUTE_TIMING_SPEF)
 route-drc: $(ROUTE_DEF)
 	python3 scripts/check_router_drc.py --report $(FLOW_BUILD)/route/drc.rpt --pending $(PENDING)
 
-# the first read-buffer macro left unmirrored must fail
+# the first read-buffer macro left unmirrored must fail, and so must a
+# utilization row that misstates the figure
 floorplan-check-demo: $(PLACE_DEF) $(FLOORPLAN_DEF)
 	mkdir -p $(CHECKS_DIR)
 	sed '/^    - u_read_buffer\.g_macro\\\[0\\\]\.u_regfile\.u_macro /s/) FN ;$$/) N ;/' $(PLACE_DEF) > $(CHECKS_DIR)/floorplan_demo.def
 	! cmp -s $(PLACE_DEF) $(CHECKS_DIR)/floorplan_demo.def
 	{ $(FLOORPLAN_PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --def $(CHECKS_DIR)/floorplan_demo.def --floorplan-def $(FLOORPLAN_DEF) \
-	  --settings $(FLOW_BUILD)/floorplan/settings.sh --chains $(PLACE_CHAINS) || true; } \
+	  --settings $(FLOW_BUILD)/floorplan/settings.sh --chains $(PLACE_CHAINS) \
+	  --pending $(PROJECT_DIR)/signoff/pending || true; } \
 	  | grep -v '^\[' | tee $(CHECKS_DIR)/floorplan_demo.log
 	grep -q '^FAIL  macro rows and facing pairs: read pair 0 is R0/R0' $(CHECKS_DIR)/floorplan_demo.log
 	grep -qx 'FLOORPLAN CHECK FAIL' $(CHECKS_DIR)/floorplan_demo.log
+	# and a pending utilization row whose figure is two points off
+	grep -v '^floorplan-utilization' $(PROJECT_DIR)/signoff/pending > $(CHECKS_DIR)/floorplan_demo.pending || true
+	$(FLOORPLAN_PYTHON) -c "import re; f = open('$(PROJECT_DIR)/signoff/pending').read(); \
+	  m = re.search(r'^floorplan-utilization\s+(\d+\.\d+)%', f, re.M); \
+	  print('floorplan-utilization %.1f%% demonstration' % ((float(m.group(1)) if m else 60.0) + 2.0))" \
+	  >> $(CHECKS_DIR)/floorplan_demo.pending
+	{ $(FLOORPLAN_PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --def $(PLACE_DEF) --floorplan-def $(FLOORPLAN_DEF) \
+	  --settings $(FLOW_BUILD)/floorplan/settings.sh --chains $(PLACE_CHAINS) \
+	  --pending $(CHECKS_DIR)/floorplan_demo.pending || true; } \
+	  | grep -v '^\[' | tee $(CHECKS_DIR)/floorplan_demo_utilization.log
+	grep -q '^FAIL  utilization at the floorplan' $(CHECKS_DIR)/floorplan_demo_utilization.log
+	grep -qx 'FLOORPLAN CHECK FAIL' $(CHECKS_DIR)/floorplan_demo_utilization.log
 
 equivalence-final: $(FINAL_DEF)
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(FINAL_NETLIST) EQ_NAME=final

@@ -189,7 +189,8 @@ $(PLACE_IMAGE): $(PLACE_DEF) $(FLOW_DIR)/layout_image.tcl
 
 floorplan-check: $(PLACE_DEF) $(FLOORPLAN_DEF)
 	$(FLOORPLAN_PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --def $(PLACE_DEF) \
-	  --floorplan-def $(FLOORPLAN_DEF) --settings $(FLOW_BUILD)/floorplan/settings.sh --chains $(PLACE_CHAINS)
+	  --floorplan-def $(FLOORPLAN_DEF) --settings $(FLOW_BUILD)/floorplan/settings.sh --chains $(PLACE_CHAINS) \
+	  --pending $(PROJECT_DIR)/signoff/pending
 
 # Each later stage starts from the saved result of the one before, so that
 # it can be run again alone.

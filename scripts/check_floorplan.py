@@ -9,6 +9,10 @@ import traceback
 
 UTILIZATION = 0.62
 UTILIZATION_TOLERANCE = 0.01
+# Below the target band the figure stands only as a pending row that states
+# it, within half a point. Under the floor the netlist has lost logic.
+UTILIZATION_FLOOR = 0.57
+UTILIZATION_ROW_TOLERANCE = 0.005
 ASPECT = 2.0
 ASPECT_TOLERANCE = 0.02
 CHANNEL_UM = 14.0
@@ -37,6 +41,7 @@ parser.add_argument("--def", dest="placed_def", required=True, help="placed DEF"
 parser.add_argument("--floorplan-def", required=True)
 parser.add_argument("--settings", required=True, help="the flow's variables, as written at the floorplan")
 parser.add_argument("--chains", required=True)
+parser.add_argument("--pending", required=True, help="the pending list, for a utilization below the target")
 args = parser.parse_args()
 
 results = []
@@ -125,10 +130,28 @@ def main():
             if match and not match.group(2).startswith(PHYSICAL_ONLY):
                 area += masters[match.group(2)]
     utilization = area / (core_width * core_height)
-    # The core is held at release 1.2's, so a smaller netlist only lowers the
-    # utilization, and the bound is an upper one.
-    item("utilization at the floorplan", utilization <= UTILIZATION + UTILIZATION_TOLERANCE,
-         f"{utilization:.1%} (at most {UTILIZATION:.0%} and {UTILIZATION_TOLERANCE * 100:.0f} point)")
+    stated = None
+    for line in open(args.pending):
+        words = line.split("#", 1)[0].split()
+        if words[:1] == ["floorplan-utilization"]:
+            figure = re.match(r"^(\d+(?:\.\d+)?)%$", words[1] if len(words) > 1 else "")
+            if not figure:
+                item("utilization at the floorplan", False, f"pending row without a figure: {line.strip()}")
+                figure = None
+            stated = float(figure.group(1)) / 100 if figure else -1.0
+    band = f"{UTILIZATION:.0%} within {UTILIZATION_TOLERANCE * 100:.0f} point"
+    if abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE:
+        item("utilization at the floorplan", stated is None,
+             f"{utilization:.1%} ({band})" + ("" if stated is None else ", but listed in pending"))
+    elif UTILIZATION_FLOOR <= utilization < UTILIZATION - UTILIZATION_TOLERANCE and stated is not None:
+        held = abs(utilization - stated) <= UTILIZATION_ROW_TOLERANCE
+        item("utilization at the floorplan", held,
+             f"{utilization:.1%}, below {band}; the pending row states {stated:.1%}"
+             + ("" if held else f", more than {UTILIZATION_ROW_TOLERANCE * 100:.1f} point away"))
+    else:
+        item("utilization at the floorplan", False,
+             f"{utilization:.1%} (target {band}; at least {UTILIZATION_FLOOR:.0%} with a pending row "
+             f"that states the figure)")
 
     # macros
     patterns = {
