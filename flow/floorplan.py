@@ -386,11 +386,13 @@ def first_registers(bterm):
     return set()
 
 
-port_registers = set()
+pin_x = {pin["name"]: pin["x"] for pin in pin_records}
+port_registers = {}
 for bterm in block.getBTerms():
     bus = port_bit(bterm.getName())[0]
     if bus.startswith("mesh_") and bus not in data_buses:
-        port_registers |= first_registers(bterm)
+        for name in first_registers(bterm):
+            port_registers.setdefault(name, []).append(pin_x[bterm.getName()])
 write_bottom = macro_y(macros["write"][0].getMaster(), True)
 # below the fclk controller's region, since regions may not overlap
 port_box = (round(channel_centre(PAIRS // 2) - CHANNEL / 2 + args.halo[0], 3),
@@ -399,6 +401,15 @@ port_box = (round(channel_centre(PAIRS // 2) - CHANNEL / 2 + args.halo[0], 3),
             round(core[3] - CONTROLLER_REGION[1], 3))
 if not port_registers:
     sys.exit("floorplan: the mesh control pins reach no register")
+
+# The pins spread 20 um along the edge, wider than the channel, so each
+# register keeps to the half of the box on the side of its pins. A register
+# anywhere in the whole box could lie 54 um from an outer pin.
+port_middle = round((port_box[0] + port_box[2]) / 2, 3)
+port_halves = [(port_box[0], port_box[1], port_middle, port_box[3]), (port_middle, port_box[1], port_box[2], port_box[3])]
+port_sides = [[], []]
+for name, xs in sorted(port_registers.items()):
+    port_sides[int(sum(xs) / len(xs) >= port_middle)].append(name)
 
 
 # outputs
@@ -418,16 +429,18 @@ with open(args.plan, "w") as plan:
     for region in regions:
         plan.write(f"  {{{region['name']} {' '.join(f'{v:.3f}' for v in region['box'])}}}\n")
     plan.write("}\n\nset floorplan_port_registers {\n")
-    plan.write(f"  {{{' '.join(f'{v:.3f}' for v in port_box)}}}\n  {{\n")
-    for name in sorted(port_registers):
-        plan.write(f"    {{{name}}}\n")
-    plan.write("  }\n}\n")
+    for half, members in zip(port_halves, port_sides):
+        plan.write(f"  {{{' '.join(f'{v:.3f}' for v in half)}}}\n  {{\n")
+        for name in members:
+            plan.write(f"    {{{name}}}\n")
+        plan.write("  }\n")
+    plan.write("}\n")
 
 record = {
     "die": die, "core": core, "cell_area_um2": round(cell_area, 1), "macro_area_um2": round(macro_area, 1),
     "scan_flops": flops, "utilization": round((cell_area + macro_area) / (core_width * core_height), 4),
     "channel_um": CHANNEL, "row_west_um": row_west, "macros": placements, "pins": pin_records, "regions": regions,
-    "port_register_box": port_box, "port_registers": sorted(port_registers),
+    "port_register_box": port_box, "port_register_halves": port_halves, "port_registers": port_sides,
     "data_pins_traced": traced, "data_pins_by_rule": by_rule, "data_pins_against_rule": disagree,
 }
 with open(args.report, "w") as report:
@@ -437,4 +450,5 @@ print(f"floorplan: core {core_width:.3f} x {core_height:.3f} um, cells {cell_are
       f"macros {macro_area:.0f} um2, utilization {record['utilization']:.3f}")
 print(f"floorplan: data pins placed by trace {traced}, by rule {by_rule}, trace against rule {len(disagree)}")
 print(f"floorplan: {len(port_registers)} registers of the mesh control pins kept in "
-      f"({port_box[0]} {port_box[1]}) ({port_box[2]} {port_box[3]})")
+      f"({port_box[0]} {port_box[1]}) ({port_box[2]} {port_box[3]}), {len(port_sides[0])} west of "
+      f"{port_middle} and {len(port_sides[1])} east")

@@ -25,12 +25,14 @@ foreach entry $floorplan_regions {
   utl::info FLW 903 "$members cells of $prefix kept in ($x1 $y1) ($x2 $y2)"
 }
 
-# registers of the mesh control pins in the middle channel of the write row
-lassign $floorplan_port_registers box members
-set region [odb::dbRegion_create $block mesh_port_registers]
-odb::dbBox_create $region {*}[lmap value $box { expr { round($value * $dbu) } }]
-$region setRegionType INCLUSIVE
-foreach name $members {
-  $region addInst [plan_instance $name]
+# registers of the mesh control pins in the middle channel of the write row,
+# each in the half on the side of its pins
+foreach { box members } $floorplan_port_registers side { west east } {
+  set region [odb::dbRegion_create $block mesh_port_registers_$side]
+  odb::dbBox_create $region {*}[lmap value $box { expr { round($value * $dbu) } }]
+  $region setRegionType INCLUSIVE
+  foreach name $members {
+    $region addInst [plan_instance $name]
+  }
+  utl::info FLW 904 "[llength $members] registers of the mesh control pins kept in ($box)"
 }
-utl::info FLW 904 "[llength $members] registers of the mesh control pins kept in ($box)"
