@@ -34,7 +34,7 @@ $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_TB) $(BENCH_MACROS) $(BENCH_ROOT)/design.j
 	  $(BENCH_RTL) $(BENCH_MACROS) $(KIT_CELL_MODELS) $(BENCH_TB) > $(BENCH_DIR)/verilator.log 2>&1 \
 	  || { grep '%Error' $(BENCH_DIR)/verilator.log | head -20; echo "BENCH FAIL build"; exit 1; }
 
-.PHONY: bench-verilator read-latency xcheck xcheck-inject
+.PHONY: bench-verilator read-latency xcheck xcheck-inject command-path
 
 bench-verilator: $(BENCH_BINARY)
 	cd $(BENCH_ROOT) && python3 tb/run_bench.py --root . --binary $(BENCH_BINARY) \
@@ -70,3 +70,20 @@ xcheck-inject: $(BENCH_FAKERAM)
 	@grep '^checked\|^first\|^XCHECK' $(BENCH_DIR)/xcheck/inject.log || true
 	@grep -qx 'XCHECK FAIL' $(BENCH_DIR)/xcheck/inject.log \
 	  || { echo "the unknown input went unseen, see $(BENCH_DIR)/xcheck/inject.log"; exit 1; }
+
+# directed runs of the scheduler and refresh rules through the ports, one simulation each
+COMMAND_PATH_RUNS := refresh_mclk_reset refresh_fclk_held refresh_fclk_pulses starve_write starve_write_read \
+  starve_writes starve_writes_no_speculation starve_activate starve_read_rank chain full_buffer
+
+command-path: $(BENCH_FAKERAM)
+	@test -n "$(KIT_CELL_MODELS)" || { echo "COMMAND_PATH FAIL no kit cell models"; exit 1; }
+	mkdir -p $(BENCH_DIR)/command_path
+	@cd $(BENCH_ROOT) && failed=0; \
+	for run in $(COMMAND_PATH_RUNS); do \
+	  $(FOUR_STATE) --top command_path_tb tests/command_path/command_path_tb.sv +run=$$run \
+	    > $(BENCH_DIR)/command_path/$$run.log 2>&1 || true; \
+	  result=$$(grep -x 'PASS\|FAIL' $(BENCH_DIR)/command_path/$$run.log | tail -1 || true); \
+	  echo "$${result:-FAIL} $$run"; \
+	  test "$$result" = PASS || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed = 0 ]; then echo "COMMAND_PATH PASS"; else echo "COMMAND_PATH FAIL $$failed failed, see $(BENCH_DIR)/command_path"; exit 1; fi
