@@ -110,11 +110,14 @@ ci:
 # the clock gates: on the gated layout G7 the checker was still searching
 # after 7 minutes of its hour. It runs here, and the sign-off command's equiv
 # check compares the final netlist with the synthesized one.
-SIGNOFF_OWN_CHECKS := final-checks read-latency xcheck clocksim clocksim-routed scan-capture gate-race equivalence-frozen \
+# equivalence-frozen and its demonstration compared the gated RTL of commit
+# da0a38c with the RTL frozen at 233b179; the RTL now differs from that on
+# purpose, by the mends of review rows D-1 to D-7, so they run at da0a38c only.
+SIGNOFF_OWN_CHECKS := final-checks read-latency xcheck command-path clocksim clocksim-routed scan-capture gate-race \
   equivalence-final
 # each of these passes only when its check fails on a bad input
 SIGNOFF_DEMOS := final-check-demos xcheck-inject floorplan-check-demo scan-capture-demos clocksim-routed-demo \
-  gate-race-demo equivalence-frozen-demo
+  gate-race-demo
 OWN_CHECKS_DIR := $(BUILD)/own-checks
 
 signoff: finish handoff

@@ -509,13 +509,13 @@ line bits 639 to 320 (slices 2 and 3). The beats of successive writes come in
 the order of the write requests, first beat then second beat, and may be
 separated by any number of idle cycles. Each beat spends one write-data credit.
 
-A beat without a credit is a protocol error of the mesh. The block takes a
-beat only while some accepted write request still awaits data: a beat
-presented while none does is dropped. It is not written to the write buffer,
-returns no credit and leaves the pairing of later beats into lines as it was.
-A beat without a credit that comes while a write awaits data is taken as that
-write's next beat. A write request awaits data from the cycle after it is
-accepted.
+A beat without a credit is a protocol error of the mesh. A write request
+awaits data from the cycle after it is accepted until its second beat has been
+taken. The block takes a beat only while some accepted write request still
+awaits data: a beat presented while none does is dropped. It is not written to
+the write buffer, returns no credit and leaves the pairing of later beats into
+lines as it was. A beat without a credit that comes while a write awaits data
+is taken as that write's next beat.
 
 Read return
 -----------
@@ -561,21 +561,27 @@ always ``2'b11``. Every DFI output comes from a register.
    * - WR
      - CA[4:0] = 5'b01101, CA5 = 1, CA[7:6] = bank,
        CA[10:8] = bank_group, CA[13:11] = 000
-     - CA[5:0] = column, CA[13:6] = 0
+     - CA[1:0] = 00, CA[7:2] = column (C9 to C4), CA[9:8] = 00,
+       CA10 = 1 (no auto-precharge), CA11 = 1 (full write),
+       CA[13:12] = 00
    * - RD
      - CA[4:0] = 5'b11101, CA5 = 1, CA[7:6] = bank,
        CA[10:8] = bank_group, CA[13:11] = 000
-     - CA[5:0] = column, CA[13:6] = 0
+     - CA[1:0] = 00, CA[7:2] = column (C9 to C4), CA[9:8] = 00,
+       CA10 = 1 (no auto-precharge), CA[13:11] = 000
    * - PREpb
      - CA[4:0] = 5'b11011, CA[7:6] = bank, CA[10:8] = bank_group,
        CA13 = 0, other bits 0
      - Deselect
    * - PREab
-     - CA[4:0] = 5'b11011, CA13 = 1, other bits 0
+     - CA[4:0] = 5'b01011, CA10 = 0, other bits 0
      - Deselect
    * - REFab
      - CA[4:0] = 5'b10011, CA13 = 1, other bits 0
      - Deselect
+
+The encodings are those of the DDR5 command truth table (JESD79-5) for a
+1 KB page. A line is one aligned BL16 burst, so column bits C3 and C2 are low.
 
 CA[4:0] is written with CA4 first, so 5'b01101 means CA0 = 1, CA1 = 0,
 CA2 = 1, CA3 = 1, CA4 = 0.
@@ -659,8 +665,11 @@ passed since each was closed. No command is issued while
 After either ``mclk_rst_n`` or ``fclk_rst_n`` falls, commands can still appear
 on the DFI for five mclk cycles, the synchronizer's latency and a command
 already picked. From then on none appears until the guard has ended, a few
-cycles before ``mesh_link_up`` rises, and after an mclk reset the first
-commands are PREab to both ranks.
+cycles before ``mesh_link_up`` rises, except that refresh (PREab and REFab)
+goes on at ``T_REFI`` through an fclk reset alone and its guard. After an mclk
+reset the first commands are PREab to both ranks. ``T_RFC`` after a REFab
+holds across an mclk reset, since the DRAM keeps counting through it, unless
+``dfi_init_complete`` is low during the reset.
 
 Write data
 ----------
@@ -847,7 +856,7 @@ Every timing register is in mclk cycles.
      - STARVE_AGE
      - 16
      - 1024
-     - Age after which younger column commands to the bank are held
+     - Age after which an entry holds the commands of every other entry
    * - 0x094
      - KEEP_OPEN_THRESHOLD
      - 8

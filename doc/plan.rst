@@ -343,20 +343,27 @@ is issued per cycle, in this order of priority:
 #. write row command,
 #. page close.
 
-Nothing is issued during the traffic reset, during the guard, or while the
+Refresh commands, the first PREab after an mclk reset included, are issued
+while the registered ``dfi_init_complete`` is high, except during an mclk reset
+and its guard. An fclk reset and its guard do not stop them (Refresh). No other
+command is issued during the traffic reset, during the guard, or while the
 registered ``dfi_init_complete`` is low.
 
 Read mode and write drain
 -------------------------
 
 The scheduler is in read mode or in a write drain, and outside a drain no write
-is issued except a starved one (Starvation). During a drain it issues writes and their row commands. A read that
-a queued write waits on is promoted and issues its row and column commands. A
-read that hits an open row marked for reuse can issue its column command
-(a speculative read) while ``SPECULATIVE_ENABLE`` is set. A bank is marked for
-reuse when the predictor lookup after its last column command found the
-counter at or above ``KEEP_OPEN_THRESHOLD``, and the mark is cleared by an
-activate or precharge of the bank.
+is issued except a starved one (Starvation). During a drain it issues writes
+and their row commands. A read that arrived before a queued write to its line
+is promoted and issues its row and column commands. Every read of the write's
+dependency chain is promoted this way, not only the one that the write waits on
+(R1, R2, W, R3 to one line promotes R1 and R2), and the read stays promoted
+until it issues, since the write cannot issue before it. A read that hits an
+open row marked for reuse can issue its column command (a speculative read)
+while ``SPECULATIVE_ENABLE`` is set. A bank is marked for reuse when the
+predictor lookup after its last column command found the counter at or above
+``KEEP_OPEN_THRESHOLD``, and the mark is cleared by an activate or precharge of
+the bank.
 
 The write count is the number of queued writes, including a write in the
 arrival stage. A read waits on a write when its recorded dependency is a write
@@ -384,6 +391,13 @@ An idle drain ends instead when a read is queued or no write is ready to go,
 and becomes a watermark or dependency drain if one of those starts meanwhile.
 No drain ends while a read waits on a write whose data is complete.
 
+While the read buffer has no room for a RD (``read_buffer_ready`` low), no read
+can issue, and every rule of this section that looks for an aged read, a
+queued read or an empty read queue takes the read queue as empty. The
+dependency drain looks at the writes and is not affected. So the writes still
+drain while the mesh withholds its read-return credits, and the hold after
+``DRAIN_WRITES`` ends.
+
 A drain that ends in a cycle in which a drain would start again carries on
 without a gap. This happens when a write is ready to go and either the read
 queue is empty, or the write count is at ``WRITE_HIGH`` with no read aged and
@@ -397,15 +411,22 @@ Starvation
 
 An entry is starved once it has waited more than ``STARVE_AGE`` cycles since
 its arrival. Each queue offers its oldest starved entry once the entry has no
-open dependency and, for a write, its data is complete. Of the two offers the
-scheduler keeps the entry that arrived first. Until that entry issues its
-column command, every command of every other entry of both queues to its bank
-is held, and the entry itself issues its row and column commands in read mode
-and in a drain. Its bank is exempt from the page rule that holds a conflicting
-precharge and from the fresh-row hold. The choice takes effect three cycles
-after the entry becomes the oldest starved one, so other entries can still
-issue to the bank meanwhile. The entries that a starved entry depends on are
-older than it and starved first, so the rule never blocks them.
+open dependency and, for a write, its data is complete, or for a read, the read
+buffer has room. Of the two offers the scheduler keeps the entry that arrived
+first. Until that entry issues its column command, every command of every other
+entry of both queues is held, at every bank, and the entry itself issues its
+row and column commands in read mode and in a drain. Refresh and page close are
+not held. The other banks are held too because a stream of RDs to them needs
+only ``T_CCD_S`` between commands, while a WR needs ``T_RTW`` after the last RD
+and a RD to the other rank needs ``T_RANK``, so the starved entry would never
+be ready when a command slot frees. Its bank is exempt from the page rule that
+holds a conflicting precharge and from the fresh-row hold. The choice takes
+effect three cycles after the entry becomes the oldest starved one, so other
+entries can still issue meanwhile. The entries that a starved entry depends on
+are older than it and starved first, so the rule never blocks them. A starved
+read is not offered while the read buffer is full, since holding the writes
+then would stop a mesh that frees its return buffers only as its writes
+complete.
 
 Page policy and row predictor
 -----------------------------
@@ -452,10 +473,19 @@ allows it (tRAS, tWR, tRTP), and takes REFab once all its banks are closed and
 tRP has passed. Column commands to rows already open continue meanwhile, so
 traffic can postpone a refresh. With five refreshes owed (four postponed) the
 rank also takes no column command, and its refresh has priority over every
-other command. After REFab the rank takes no command for ``T_RFC`` cycles.
+other command. After REFab the rank takes no command for ``T_RFC`` cycles. The
+owed count holds seven at most, and an interval that ends with seven owed waits
+at its end until a REFab has been issued, so no owed refresh is dropped.
 
-The refresh counters are cleared by an mclk reset and keep counting through an
-fclk reset and the guard.
+Refresh goes on through an fclk reset and its guard, which keep the bank state
+and the refresh counters, so the DRAM is refreshed however long the fclk reset
+lasts. An mclk reset clears the interval and owed counts, and refresh starts
+again when its guard has ended. The ``T_RFC`` count that starts at a REFab is
+loaded from ``T_RFC`` at that time and runs on through an mclk reset, since
+the DRAM keeps counting tRFC. The mclk reset clears it only while
+``dfi_init_complete`` is low, at power-up or a DRAM initialization, when no
+refresh can be under way. The first PREab after the reset waits for it like
+every other command to the rank.
 
 Latency and throughput
 ----------------------
@@ -728,7 +758,8 @@ Each reset alone
        write-data and read-data pipelines, the mclk copies of the settings
        (back to their reset values), and the predictor SRAMs (cleared in the
        256 cycles after the reset)
-     - The APB register file
+     - The APB register file, and the ``T_RFC`` count of each rank while
+       ``dfi_init_complete`` is high
    * - ``fclk_rst_n``
      - The traffic path
      - Bank state, refresh timers, the DFI command, write-data and read-data
@@ -759,34 +790,37 @@ In the command path the traffic reset clears the queues, the arrival stage,
 the crossed counts, the drain state and the write sequence, and restarts the
 guard. It keeps the bank table, the timers, the refresh counters and the
 predictor, and a command already picked when it asserts still reaches the DFI.
-Because bank state survives an fclk reset, the open rows stay known. An mclk
-reset clears all of these, sets the DFI outputs to deselect, and takes every
-bank as possibly open, so the scheduler issues PREab to both ranks before any
+Because bank state survives an fclk reset, the open rows stay known, and
+refresh goes on. An mclk reset clears all of these but the ``T_RFC`` count of
+a rank (Refresh), sets the DFI outputs to deselect, and takes every bank as
+possibly open, so the scheduler issues PREab to both ranks before any
 activate.
 
 Guard
 -----
 
 When the traffic reset ends in mclk, the mclk side waits ``GUARD_CYCLES`` =
-256 mclk cycles. During the guard it issues no DFI command, drops every
-returned read slice, and keeps ``mesh_link_up`` low. A write whose column
-command was issued before an fclk-only reset completes its data burst, because
-only an mclk reset clears the DFI write-data pipeline. Its slot is not
-returned, since slot releases are suppressed until the guard ends and the
-free list has already been refilled.
+256 mclk cycles. During the guard it issues no DFI command other than refresh
+after an fclk reset alone, drops every returned read slice, and keeps
+``mesh_link_up`` low. A write whose column command was issued before an
+fclk-only reset completes its data burst, because only an mclk reset clears
+the DFI write-data pipeline. Its slot is not returned, since slot releases are
+suppressed until the guard ends and the free list has already been refilled.
 
 The guard covers the longest read return and the longest write with its
 recovery, ``T_RDDATA_EN`` + 4 + 32 and ``T_WRDATA_EN`` + 4 + ``T_WR``, for
 every setting permitted by Hooghly-MCS interface, section Programming rules,
 which keeps both sums at or below 250. So no burst that was under way before
 the reset can be matched to a new request, and no precharge after an mclk
-reset cuts a write recovery short.
+reset cuts a write recovery short. The guard does not cover ``T_RFC``, which
+can be 65,535 cycles. The rank's own ``T_RFC`` count runs through the reset
+instead (Refresh).
 
 After the guard, and once ``dfi_init_complete`` is high, the mclk side reports
 the traffic path ready, and after an mclk reset issues the initial PREab of
-both ranks. fclk synchronizes the ready signal in two flops and raises
-``mesh_link_up`` from a register, and only after that accepts transfers and
-returns its initial credits.
+both ranks, each once its ``T_RFC`` count has run out. fclk synchronizes the
+ready signal in two flops and raises ``mesh_link_up`` from a register, and only
+after that accepts transfers and returns its initial credits.
 
 APB reset and APPLY
 -------------------
@@ -1205,7 +1239,7 @@ The ordering, drain and pick rules were checked with two Murphi models before
 the queue RTL was written, and ``make model`` runs them. Each rule that the
 models found necessary is a variant of its model, and ``make model`` also
 checks that every variant fails with its stated message, so a model that has
-lost its power fails the run. The whole set of 20 runs takes about six
+lost its power fails the run. The whole set of 26 runs takes about nine
 minutes.
 
 Ordering and drain model
@@ -1216,20 +1250,22 @@ slot free list and the slots awaiting data, the count of completed lines and
 its crossing, the request FIFO, both queues with their dependencies and
 last-arrival flags, the write sequence number, every drain start, hold and end
 rule, read promotion, speculative reads, starvation, page close, one DRAM bank
-whose rows are the lines, the slot release FIFO and, in one configuration, the
-read buffer with two-beat read returns. Clocks and DRAM timing are abstract,
-and every unit moves in rules of its own, so any relative speed of mclk and
-fclk and any command delay is covered. The ages are flags that a waiting entry
-may raise at any time, in arrival order. Data is one tracked bit, carried by at
-most one write at a time.
+whose rows are the lines, the slot release FIFO and, in three configurations,
+the read buffer with two-beat read returns. In two of these the mesh frees a
+read-return buffer only while none of its writes is outstanding, and reads one
+line and writes the other, so a full read buffer stays full until the writes
+have issued. Clocks and DRAM timing are abstract, and every unit moves in rules
+of its own, so any relative speed of mclk and fclk and any command delay is
+covered. The ages are flags that a waiting entry may raise at any time, in
+arrival order. Data is one tracked bit, carried by at most one write at a time.
 
 It checks that every slot has exactly one owner, that credits are conserved,
 that no unit receives a message that its state does not expect (a beat with no
 write awaiting data, a write into a full queue, a slot released twice, a return
 beat out of order, a WR before its line is complete, and so on), that no column
 command passes an older request to its line, that every read returns the last
-earlier write to its line, and that no command is granted to an entry younger
-than a starved entry of its bank. For liveness, from every reachable state the
+earlier write to its line, and that no command is granted to any other entry
+while a starved entry is kept. For liveness, from every reachable state the
 queues, FIFO and buffers can empty even if the mesh sends nothing more.
 
 It leaves out resets and the link going down, refresh, every timing relation,
@@ -1290,6 +1326,27 @@ read-data timing and the APB registers.
      - 2
      - No starvation rule
      - 278,276
+   * - read_chain_no_starvation
+     - 1
+     - 3
+     - 1
+     - 1
+     - Watermarks 1 and 0, no starvation rule
+     - 105,400
+   * - full_buffer
+     - 2
+     - 1
+     - 2
+     - 2
+     - Read-return beats, returns after writes
+     - 951,120
+   * - full_buffer_no_starvation
+     - 2
+     - 1
+     - 2
+     - 2
+     - Read-return beats, returns after writes, no starvation rule
+     - 331,456
 
 The watermarks are 2 and 1 unless stated, with ``DRAIN_WRITES`` of 1. Every
 configuration passes. The runs without the starvation rule show that the drain
@@ -1331,8 +1388,10 @@ bench runs hazards and random check on the DFI.
 Decisions and counterexamples
 -----------------------------
 
-Each counterexample is kept as a trace and as a directed vector file of the
-testbench, and each rule that fixes it is stated in this specification.
+Each counterexample is kept as a trace. C1 to C12 are also kept as directed
+vector files of the testbench, and C13 to C15 as directed runs of the command
+path through the ports. Each rule that fixes one is stated in this
+specification.
 
 .. list-table::
    :header-rows: 1
@@ -1355,8 +1414,7 @@ testbench, and each rule that fixes it is stated in this specification.
    * - C3
      - With only column commands held, a younger entry to another row of the
        bank closes the starved entry's row.
-     - Every command of other entries to the starved entry's bank is held
-       (Starvation)
+     - Every command of every other entry is held (Starvation)
    * - C4
      - A write below ``WRITE_HIGH`` with no later request is never written.
      - Idle drain
@@ -1393,6 +1451,21 @@ testbench, and each rule that fixes it is stated in this specification.
    * - C12
      - Timers loaded two counts short give a RD one cycle inside ``T_RCD``.
      - The timer load value matches the pipeline's delay
+   * - C13
+     - R1, R2, W, R3 to one line with the row closed. The dependency drain
+       holds, W waits on R2, R2 on R1, and only R2 is promoted.
+     - Every read older than a queued write to its line is promoted (Read
+       mode and write drain)
+   * - C14
+     - A read waits behind a full read buffer, and the mesh frees return
+       buffers only as its writes complete. The queued read keeps the writes
+       from going.
+     - The drain rules count no read while the read buffer is full
+   * - C15
+     - As C14 with the read starved. Kept as the starved entry, it holds the
+       writes.
+     - A starved read is not offered while the read buffer is full
+       (Starvation)
 
 The models also settled that a write may be picked outside a drain only
 through the idle drain or as the starved entry, that ``WRITE_LOW`` must be below ``WRITE_HIGH``, that
@@ -1402,8 +1475,8 @@ only at 2 x ``QUEUE_DEPTH`` entries. The smaller FIFO of the RTL rests on the
 clock ratio and one pop per mclk cycle (see Crossings), which no model covers.
 
 The vector files from the reference model are replayed by the testbench's
-hazards run, which passes on the RTL. Its worst read latency is 1,213 mclk
-cycles, for the starved read of the row-hit stream.
+hazards run, which passes on the RTL. Its worst read latency is 1,532 mclk
+cycles, for a read of the same-bank mix.
 
 
 Targets

@@ -5,6 +5,7 @@ module bank_state
   input  logic                 clock,
   input  logic                 mclk_reset,
   input  logic                 scan_enable,
+  input  logic                 dfi_init_complete,
   // the settings bundle also carries fields used by other units
   /* verilator lint_off UNUSEDSIGNAL */
   input  settings_t            settings,
@@ -230,18 +231,24 @@ module bank_state
     always_ff @(posedge clock) begin
       if (mclk_reset) begin
         rank_activate_timer[r] <= '0;
-        refresh_timer[r] <= '0;
       end else begin
         if (command_valid & command_precharge_all & this_rank) begin
           rank_activate_timer[r] <= larger(count_down(rank_activate_timer[r]), short_rp);
         end else begin
           rank_activate_timer[r] <= count_down(rank_activate_timer[r]);
         end
-        if (command_valid & command_refresh & this_rank) begin
-          refresh_timer[r] <= short_rfc;
-        end else if (refresh_timer[r] != 16'd0) begin
-          refresh_timer[r] <= refresh_timer[r] - 16'd1;
-        end
+      end
+    end
+
+    // the DRAM goes on counting tRFC through an mclk reset, so the reset clears the count only
+    // while dfi_init_complete is low, when no refresh can be under way
+    always_ff @(posedge clock) begin
+      if (mclk_reset & ~dfi_init_complete) begin
+        refresh_timer[r] <= '0;
+      end else if (command_valid & command_refresh & this_rank) begin
+        refresh_timer[r] <= short_rfc;
+      end else if (refresh_timer[r] != 16'd0) begin
+        refresh_timer[r] <= refresh_timer[r] - 16'd1;
       end
     end
 

@@ -131,7 +131,6 @@ module command_path
   logic                            starve_valid;
   logic                            starve_read;
   logic                            starve_write;
-  logic [5:0]                      starve_bank;
 
   // bank state
   logic [63:0]                     bank_open;
@@ -250,7 +249,6 @@ module command_path
     .starve_stamp            (starve_stamp),
     .starve_valid            (starve_valid),
     .starve_owner            (starve_read),
-    .starve_bank             (starve_bank),
     .drain_stamp             (drain_stamp),
     .prediction_valid        (prediction_valid),
     .prediction_bank         (prediction_bank),
@@ -312,7 +310,6 @@ module command_path
     .starve_stamp            (starve_stamp),
     .starve_valid            (starve_valid),
     .starve_owner            (starve_write),
-    .starve_bank             (starve_bank),
     .select                  (write_select),
     .offer                   (write_offer),
     .offer_column            (write_offer_column),
@@ -335,6 +332,7 @@ module command_path
     .clock                 (clock),
     .mclk_reset            (mclk_reset),
     .scan_enable           (scan_enable),
+    .dfi_init_complete     (dfi_init_complete),
     .settings              (settings),
     .command_valid         (command_valid),
     .command_activate      (command_activate),
@@ -442,7 +440,6 @@ module command_path
     .starve_valid          (starve_valid),
     .starve_read           (starve_read),
     .starve_write          (starve_write),
-    .starve_bank           (starve_bank),
     .arrival_valid         (arrival_valid),
     .arrival_write         (arrival_write),
     .arrival_bank          (arrival_bank),

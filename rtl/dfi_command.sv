@@ -49,6 +49,7 @@ module dfi_command
   assign select = rank ? 2'b01 : 2'b10;
 
   // CA encoding, CA0 in bit 0
+  // a RD or WR sets CA10 to keep the row open, a WR CA11 for a full write
   always_comb begin
     first_half = '0;
     second_half = '0;
@@ -57,14 +58,14 @@ module dfi_command
       second_half = {2'b00, command_row[15:4]};
     end else if (command_write) begin
       first_half = {3'b000, bank_group, bank, 1'b1, 5'b01101};
-      second_half = {8'd0, command_column};
+      second_half = {2'b00, 1'b1, 1'b1, 2'b00, command_column, 2'b00};
     end else if (command_read) begin
       first_half = {3'b000, bank_group, bank, 1'b1, 5'b11101};
-      second_half = {8'd0, command_column};
+      second_half = {2'b00, 1'b0, 1'b1, 2'b00, command_column, 2'b00};
     end else if (command_precharge) begin
       first_half = {3'b000, bank_group, bank, 1'b0, 5'b11011};
     end else if (command_precharge_all) begin
-      first_half = {1'b1, 8'd0, 5'b11011};
+      first_half = {9'd0, 5'b01011};
     end else if (command_refresh) begin
       first_half = {1'b1, 8'd0, 5'b10011};
     end

@@ -6,7 +6,8 @@ module queue_core
   parameter int DEPTH = 40,
   parameter int PAYLOAD_BITS = 10,
   parameter int ENTRY_BITS = $clog2(DEPTH),
-  parameter int DEPENDENCY_BITS = ENTRY_BITS + 1
+  parameter int DEPENDENCY_BITS = ENTRY_BITS + 1,
+  parameter bit MARK_LINE = 1'b0
 ) (
   input  logic                        clock,
   input  logic                        mclk_reset,
@@ -50,7 +51,6 @@ module queue_core
   input  logic [DEPTH-1:0]            protect_mask,
   input  logic                        starve_valid,
   input  logic                        starve_owner,
-  input  logic [5:0]                  starve_bank,
 
   // pick
   input  logic                        select,
@@ -332,7 +332,9 @@ module queue_core
         if (arrival_valid & line_match[i]) begin
           last[i] <= 1'b0;
         end
-        if (arrival_valid & ~arrival_here & match_last[i]) begin
+        // a later request of the other kind marks the last entry of its line, or with MARK_LINE
+        // every entry of the line, since it cannot issue before any of them
+        if (arrival_valid & ~arrival_here & (MARK_LINE ? line_match[i] : match_last[i])) begin
           waited[i] <= 1'b1;
         end
         if (valid[i] & (arrived[i] == starve_stamp)) begin
@@ -345,7 +347,7 @@ module queue_core
   // starvation
   // each queue offers its oldest starved entry once the entry's dependency is clear, and the
   // scheduler keeps the one that arrived first; that entry then holds every command of every
-  // other entry of both queues to its bank, and may issue in either mode
+  // other entry of both queues, at every bank, and may issue in either mode
   always_comb begin
     starved_bank = '0;
     starved_time = '0;
@@ -386,9 +388,9 @@ module queue_core
       if (queue_reset) begin
         starve_block[i] <= 1'b0;
       end else if (write_entry[i]) begin
-        starve_block[i] <= starve_valid & (arrival_bank == starve_bank);
+        starve_block[i] <= starve_valid;
       end else begin
-        starve_block[i] <= starve_valid & (entry_bank[i] == starve_bank) & ~(starve_owner & owned_entry[i]);
+        starve_block[i] <= starve_valid & ~(starve_owner & owned_entry[i]);
       end
     end
   end

@@ -48,7 +48,6 @@ module read_queue
   input  logic [15:0]             starve_stamp,
   input  logic                    starve_valid,
   input  logic                    starve_owner,
-  input  logic [5:0]              starve_bank,
   input  logic [15:0]             drain_stamp,
   input  logic                    prediction_valid,
   input  logic [5:0]              prediction_bank,
@@ -96,7 +95,8 @@ module read_queue
 
   queue_core #(
     .DEPTH        (DEPTH),
-    .PAYLOAD_BITS (TAG_BITS)
+    .PAYLOAD_BITS (TAG_BITS),
+    .MARK_LINE    (1'b1)
   ) u_core (
     .clock                   (clock),
     .mclk_reset              (mclk_reset),
@@ -131,10 +131,9 @@ module read_queue
     .column_eligible         (column_eligible),
     .row_eligible            (row_eligible),
     .starve_stamp            (starve_stamp),
-    .protect_mask            ({DEPTH{1'b1}}),
+    .protect_mask            ({DEPTH{read_buffer_ready}}),
     .starve_valid            (starve_valid),
     .starve_owner            (starve_owner),
-    .starve_bank             (starve_bank),
     .select                  (select),
     .offer                   (offer),
     .offer_column            (offer_column),
@@ -187,20 +186,21 @@ module read_queue
     end
   end
 
-  // a drain admits only reads that a write waits on (promoted), speculative row hits and
-  // the starved entry
+  // a drain admits only reads with a later write to their line (promoted), speculative row
+  // hits and the starved entry
   assign column_eligible = {DEPTH{~drain}} | promoted | (predicted & {DEPTH{speculative_enable}}) | protected_eligible;
   assign row_eligible = {DEPTH{~drain}} | promoted | protected_eligible;
 
+  // the drain rules count no read while the read buffer has no room, since none can issue
   always_ff @(posedge clock) begin
     if (queue_reset) begin
       read_aged <= 1'b0;
       read_pending <= 1'b0;
       read_present <= 1'b0;
     end else begin
-      read_present <= |entry_valid;
-      read_aged <= |(entry_valid & aged & ~dependent_on_write);
-      read_pending <= |(entry_valid & ~dependent_on_read & ~dependent_on_write);
+      read_present <= (|entry_valid) & read_buffer_ready;
+      read_aged <= (|(entry_valid & aged & ~dependent_on_write)) & read_buffer_ready;
+      read_pending <= (|(entry_valid & ~dependent_on_read & ~dependent_on_write)) & read_buffer_ready;
     end
   end
 

@@ -147,7 +147,8 @@ module request_ingress #(
   logic       awaiting_kept;
   logic       awaiting_left;
 
-  assign accept_beat = mesh_wdata_valid & link_up & awaiting_any;
+  // a write allocated in this cycle already awaits data, before its flag rises
+  assign accept_beat = mesh_wdata_valid & link_up & (awaiting_any | allocate);
   assign line_done = accept_beat & beat_q;
 
   // the pointer compare is registered, and a second beat only picks one of two results
@@ -208,7 +209,7 @@ module request_ingress #(
       buffer_write_even <= accept_beat & ~beat_q;
       buffer_write_odd <= accept_beat & beat_q;
       if (accept_beat) begin
-        buffer_write_slot <= awaiting_slot_q[awaiting_read_pointer_q[5:0]];
+        buffer_write_slot <= awaiting_any ? awaiting_slot_q[awaiting_read_pointer_q[5:0]] : free_slot;
       end
       line_complete <= accept_beat & beat_q;
     end

@@ -79,7 +79,6 @@ module scheduler
   output logic                    starve_valid,
   output logic                    starve_read,
   output logic                    starve_write,
-  output logic [5:0]              starve_bank,
   input  logic                    arrival_valid,
   input  logic                    arrival_write,
   input  logic [5:0]              arrival_bank,
@@ -125,6 +124,27 @@ module scheduler
   end
 
   assign guard_done = guard_count[GUARD_BITS-1];
+
+  // guard after an mclk reset alone, for refresh
+  // refresh keeps the DRAM's content, so it goes on through an fclk reset and its guard
+  logic [GUARD_BITS-1:0] refresh_guard_count;
+  logic                  refresh_enable;
+
+  always_ff @(posedge clock) begin
+    if (mclk_reset) begin
+      refresh_guard_count <= '0;
+    end else if (~refresh_guard_count[GUARD_BITS-1]) begin
+      refresh_guard_count <= refresh_guard_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (mclk_reset) begin
+      refresh_enable <= 1'b0;
+    end else begin
+      refresh_enable <= refresh_guard_count[GUARD_BITS-1] & init_complete;
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (mclk_reset) begin
@@ -268,9 +288,15 @@ module scheduler
 
   for (genvar r = 0; r < 2; r++) begin : g_refresh
     logic interval_end;
+    logic interval_held;
+    logic interval_counted;
     logic refreshed;
 
+    // an interval that ends with seven owed waits at its end until a refresh has gone, so no
+    // owed refresh is dropped
     assign interval_end = refresh_interval[r] == 16'd0;
+    assign interval_held = interval_end & (refresh_owed[r] == 3'd7);
+    assign interval_counted = init_complete & interval_end & ~interval_held;
     assign refreshed = command_valid & command_refresh & (command_bank[5] == 1'(r));
 
     // rank 1 starts half an interval later so that the ranks do not refresh together
@@ -280,12 +306,12 @@ module scheduler
         refresh_owed[r] <= '0;
         initial_precharge[r] <= 1'b1;
       end else begin
-        if (init_complete) begin
+        if (init_complete & ~interval_held) begin
           refresh_interval[r] <= interval_end ? settings.t_refi - 16'd1 : refresh_interval[r] - 16'd1;
         end
-        if (init_complete & interval_end & ~refreshed & (refresh_owed[r] != 3'd7)) begin
+        if (interval_counted & ~refreshed) begin
           refresh_owed[r] <= refresh_owed[r] + 3'd1;
-        end else if (refreshed & ~(init_complete & interval_end)) begin
+        end else if (refreshed & ~interval_counted) begin
           refresh_owed[r] <= refresh_owed[r] - 3'd1;
         end
         if (command_valid & command_precharge_all & (command_bank[5] == 1'(r))) begin
@@ -334,6 +360,7 @@ module scheduler
   logic [5:0]  read_starved_bank_q;
   logic [5:0]  write_starved_bank_q;
   logic        read_first;
+  logic [5:0]  starve_bank;
 
   always_ff @(posedge clock) begin
     if (queue_reset) begin
@@ -535,7 +562,7 @@ module scheduler
   assign refresh_first = refresh_live & refresh_priority;
 
   // urgent refresh, column, refresh, row, page close
-  assign take_refresh = issue_enable & refresh_live & (refresh_priority | ~any_column);
+  assign take_refresh = refresh_enable & refresh_live & (refresh_priority | ~any_column);
   assign take_read_column = issue_enable & read_column_ok & ~refresh_first;
   assign take_write_column = issue_enable & write_column_ok & ~read_column_ok & ~refresh_first;
   assign take_read_row = issue_enable & read_row_ok & ~any_column & ~refresh_live;

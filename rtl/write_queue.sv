@@ -50,7 +50,6 @@ module write_queue
   input  logic [15:0]                     starve_stamp,
   input  logic                            starve_valid,
   input  logic                            starve_owner,
-  input  logic [5:0]                      starve_bank,
 
   // pick
   input  logic                            select,
@@ -137,7 +136,6 @@ module write_queue
     .protect_mask            (data_ready),
     .starve_valid            (starve_valid),
     .starve_owner            (starve_owner),
-    .starve_bank             (starve_bank),
     .select                  (select),
     .offer                   (offer),
     .offer_column            (offer_column),

@@ -24,6 +24,8 @@ ONE_LINE = dict(LINES=1, READ_ENTRIES=2, WRITE_ENTRIES=2, SLOTS=2, WRITE_HIGH=2,
 TWO_LINES = dict(ONE_LINE, LINES=2, READ_ENTRIES=1)
 RETURN_PATH = dict(ONE_LINE, READ_ENTRIES=1, READ_RETURN="true", RETURN_BUFFERS=1)
 ROW_STREAM = dict(ONE_LINE, LINES=2, WRITE_ENTRIES=1, SLOTS=1, WRITE_HIGH=1, WRITE_LOW=0)
+READ_CHAIN = dict(ONE_LINE, READ_ENTRIES=3, WRITE_ENTRIES=1, SLOTS=1, WRITE_HIGH=1, WRITE_LOW=0)
+FULL_BUFFER = dict(RETURN_PATH, LINES=2, RETURNS_AFTER_WRITES="true")
 NO_STARVATION = dict(STARVATION="false")
 
 # without the quiet rule a hung request shows as a deadlock, whose trace is the shortest
@@ -39,6 +41,9 @@ RUNS = [
     ("row_stream", "ordering_drain", ROW_STREAM, None, ""),
     ("one_line_no_starvation", "ordering_drain", dict(ONE_LINE, **NO_STARVATION), None, ""),
     ("two_lines_no_starvation", "ordering_drain", dict(TWO_LINES, **NO_STARVATION), None, ""),
+    ("read_chain_no_starvation", "ordering_drain", dict(READ_CHAIN, **NO_STARVATION), None, ""),
+    ("full_buffer", "ordering_drain", FULL_BUFFER, None, ""),
+    ("full_buffer_no_starvation", "ordering_drain", dict(FULL_BUFFER, **NO_STARVATION), None, ""),
     ("no_idle_write", "ordering_drain", dict(ONE_LINE, VARIANT="NO_IDLE_WRITE", **NO_STARVATION),
      LIVENESS, "drain rules"),
     ("write_after_data", "ordering_drain", dict(ONE_LINE, VARIANT="WRITE_AFTER_DATA"),
@@ -49,11 +54,17 @@ RUNS = [
      dict(ONE_LINE, VARIANT="DRAIN_END_ANY_READ_AGE", **NO_STARVATION, **DEADLOCK), LIVENESS,
      "drain rules"),
     ("starve_none", "ordering_drain", dict(ROW_STREAM, VARIANT="STARVE_NONE"),
-     r"command for an entry younger than a starved entry", "row-hit starvation"),
+     r"command for an entry other than the kept starved entry", "row-hit starvation"),
     ("starve_column_only", "ordering_drain", dict(ROW_STREAM, VARIANT="STARVE_COLUMN_ONLY"),
-     r"command for an entry younger than a starved entry", "row-hit starvation"),
+     r"command for an entry other than the kept starved entry", "row-hit starvation"),
     ("starve_same_mode", "ordering_drain", dict(ROW_STREAM, VARIANT="STARVE_SAME_MODE", **DEADLOCK),
      LIVENESS, "row-hit starvation"),
+    ("promote_direct_only", "ordering_drain",
+     dict(READ_CHAIN, VARIANT="PROMOTE_DIRECT_ONLY", **NO_STARVATION, **DEADLOCK), LIVENESS, "read chain"),
+    ("full_buffer_counts", "ordering_drain",
+     dict(FULL_BUFFER, VARIANT="FULL_BUFFER_COUNTS", **NO_STARVATION, **DEADLOCK), LIVENESS, "full read buffer"),
+    ("starve_full_buffer", "ordering_drain", dict(FULL_BUFFER, VARIANT="STARVE_FULL_BUFFER", **DEADLOCK),
+     LIVENESS, "full read buffer"),
     ("sequence_unlatched", "ordering_drain",
      dict(TWO_LINES, VARIANT="SEQUENCE_UNLATCHED", **NO_STARVATION, **DEADLOCK), LIVENESS, "DR-8"),
     ("pipeline", "pick_pipeline", {}, None, ""),

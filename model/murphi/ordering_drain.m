@@ -17,6 +17,9 @@ const
   DRAIN_WRITES: 1;
   STARVATION: true;
   QUIET: true;
+  -- the mesh frees a read-return buffer only while none of its writes is outstanding, and
+  -- then reads only the first line and writes only the last
+  RETURNS_AFTER_WRITES: false;
 
   -- broken rules, each of which must fail
   FIXED: 0;
@@ -28,6 +31,9 @@ const
   SEQUENCE_UNLATCHED: 6;
   STARVE_COLUMN_ONLY: 7;
   NO_IDLE_WRITE: 8;
+  PROMOTE_DIRECT_ONLY: 9;
+  FULL_BUFFER_COUNTS: 10;
+  STARVE_FULL_BUFFER: 11;
   VARIANT: FIXED;
 
   ENTRIES: READ_ENTRIES + WRITE_ENTRIES;
@@ -172,24 +178,56 @@ begin
   return true;
 end;
 
-function younger_than_starved(e: entry_t): boolean;
+-- no read can issue while the read buffer is full
+function read_buffer_full(): boolean;
 begin
-  return exists s: entry_t do
-    s != e & entry[s].valid & entry[s].starved & entry[s].rank < entry[e].rank
-  end;
+  return read_buffer_count = READ_BUFFER_LINES;
 end;
 
--- a starved entry holds back every command of younger entries to its bank
-function starvation_blocks(e: entry_t): boolean;
+-- each queue offers its oldest starved entry once its dependency is clear, a write once its
+-- data is complete and a read while the read buffer has room, and the older offer is kept
+function starved_offer(e: entry_t): boolean;
 begin
-  if !STARVATION | VARIANT = STARVE_NONE | VARIANT = STARVE_COLUMN_ONLY then
+  if !STARVATION | !entry[e].valid | !entry[e].starved | entry[e].waits then
     return false;
   end;
-  return younger_than_starved(e);
+  if exists o: entry_t do
+       is_write(o) = is_write(e) & entry[o].valid & entry[o].starved & entry[o].rank < entry[e].rank
+     end then
+    return false;
+  end;
+  if is_write(e) then
+    return data_complete(e);
+  end;
+  return VARIANT = STARVE_FULL_BUFFER | !read_buffer_full();
 end;
 
+function kept(e: entry_t): boolean;
+begin
+  return starved_offer(e) &
+         !exists o: entry_t do o != e & starved_offer(o) & entry[o].rank < entry[e].rank end;
+end;
+
+function other_kept(e: entry_t): boolean;
+begin
+  return exists s: entry_t do s != e & kept(s) end;
+end;
+
+-- the kept entry holds back every command of every other entry
+function starvation_blocks(e: entry_t): boolean;
+begin
+  if VARIANT = STARVE_NONE | VARIANT = STARVE_COLUMN_ONLY then
+    return false;
+  end;
+  return other_kept(e);
+end;
+
+-- reads that cannot issue for want of read-buffer room count for no drain rule
 function read_queue_empty(): boolean;
 begin
+  if VARIANT != FULL_BUFFER_COUNTS & read_buffer_full() then
+    return true;
+  end;
   return forall r: entry_t do is_write(r) | !entry[r].valid end;
 end;
 
@@ -210,10 +248,16 @@ begin
   return entry[r].valid & entry[r].waits & is_write(entry[r].dependency);
 end;
 
-function write_waits_on(r: entry_t): boolean;
+-- a read is promoted while a later write to its line is queued, which cannot issue before it
+function promoted(r: entry_t): boolean;
 begin
+  if VARIANT = PROMOTE_DIRECT_ONLY then
+    return exists w: entry_t do
+      is_write(w) & entry[w].valid & entry[w].waits & entry[w].dependency = r
+    end;
+  end;
   return exists w: entry_t do
-    is_write(w) & entry[w].valid & entry[w].waits & entry[w].dependency = r
+    is_write(w) & entry[w].valid & entry[w].line = entry[r].line & entry[w].rank > entry[r].rank
   end;
 end;
 
@@ -236,6 +280,9 @@ end;
 
 function read_aged(independent: boolean): boolean;
 begin
+  if VARIANT != FULL_BUFFER_COUNTS & read_buffer_full() then
+    return false;
+  end;
   return exists r: entry_t do
     !is_write(r) & entry[r].valid & entry[r].aged & (!independent | !waits_on_write(r))
   end;
@@ -307,7 +354,7 @@ begin
   if !ready(e) | starvation_blocks(e) then
     return false;
   end;
-  if STARVATION & VARIANT != STARVE_NONE & VARIANT != STARVE_SAME_MODE & entry[e].starved then
+  if VARIANT != STARVE_NONE & VARIANT != STARVE_SAME_MODE & kept(e) then
     return true;
   end;
   if is_write(e) then
@@ -319,13 +366,13 @@ begin
   if VARIANT = DRAIN_END_WATERMARK then
     return false;
   end;
-  return write_waits_on(e) | (speculative & bank_open & open_row = entry[e].line);
+  return promoted(e) | (speculative & bank_open & open_row = entry[e].line);
 end;
 
-procedure check_not_younger_than_starved(e: entry_t);
+procedure check_starvation_hold(e: entry_t);
 begin
-  if younger_than_starved(e) then
-    error "command for an entry younger than a starved entry of its bank";
+  if other_kept(e) then
+    error "command for an entry other than the kept starved entry";
   end;
 end;
 
@@ -514,7 +561,7 @@ end;
 
 ruleset l: line_t do
   rule "mesh sends a read"
-    !mesh_quiet & mesh_read_credits > 0
+    !mesh_quiet & mesh_read_credits > 0 & (!RETURNS_AFTER_WRITES | l = 0)
   ==>
   var
     request: request_t;
@@ -542,6 +589,7 @@ end;
 ruleset l: line_t; data: boolean do
   rule "mesh sends a write"
     !mesh_quiet & mesh_write_credits > 0 & (!data | !tracked_value_live())
+    & (!RETURNS_AFTER_WRITES | l = LINES - 1)
   ==>
   var
     request: request_t;
@@ -711,7 +759,7 @@ begin
 end;
 
 rule "mesh frees a return buffer"
-  mesh_return_used > 0
+  mesh_return_used > 0 & (!RETURNS_AFTER_WRITES | mesh_write_credits = WRITE_ENTRIES)
 ==>
 begin
   mesh_return_used := mesh_return_used - 1;
@@ -821,7 +869,7 @@ ruleset e: entry_t; speculative: boolean do
     (!speculative | !is_write(e)) & entry[e].valid & !bank_open & eligible(e, speculative)
   ==>
   begin
-    check_not_younger_than_starved(e);
+    check_starvation_hold(e);
     bank_open := true;
     open_row := entry[e].line;
     settle();
@@ -831,7 +879,7 @@ ruleset e: entry_t; speculative: boolean do
     (!speculative | !is_write(e)) & entry[e].valid & bank_open & open_row != entry[e].line & eligible(e, speculative)
   ==>
   begin
-    check_not_younger_than_starved(e);
+    check_starvation_hold(e);
     bank_open := false;
     undefine open_row;
     settle();
@@ -839,12 +887,12 @@ ruleset e: entry_t; speculative: boolean do
 
   rule "column command"
     (!speculative | !is_write(e)) & entry[e].valid & bank_open & open_row = entry[e].line &
-    (is_write(e) | read_buffer_count < READ_BUFFER_LINES) & eligible(e, speculative) &
-    !(STARVATION & VARIANT = STARVE_COLUMN_ONLY & younger_than_starved(e))
+    (is_write(e) | !read_buffer_full()) & eligible(e, speculative) &
+    !(VARIANT = STARVE_COLUMN_ONLY & other_kept(e))
   ==>
   var slot: slot_t;
   begin
-    check_not_younger_than_starved(e);
+    check_starvation_hold(e);
     for o: entry_t do
       if o != e & entry[o].valid & entry[o].line = entry[e].line & entry[o].rank < entry[e].rank then
         error "column command ahead of an older request to its line";
