@@ -308,11 +308,12 @@ module command_path_tb;
       row = {second[11:0], first[5:2]};
       return COMMAND_ACT;
     end
-    column = second[5:0];
+    column = second[7:2];
     case (first[4:0])
       5'b11101: return COMMAND_RD;
       5'b01101: return COMMAND_WR;
-      5'b11011: return first[13] ? COMMAND_PREAB : COMMAND_PREPB;
+      5'b11011: return COMMAND_PREPB;
+      5'b01011: return COMMAND_PREAB;
       5'b10011: return COMMAND_REFAB;
       default: return COMMAND_ILLEGAL;
     endcase
