@@ -67,6 +67,7 @@ export GPL_KEEP_OVERFLOW = 0
 # unbuffer as leave to buffer nets anew, which added 3,800 cells in R7 and
 # 6,900 at placement with the buffering above left out.
 export POST_RESIZE_TCL = $(FLOW_DIR)/post_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 export SETUP_MOVE_SEQUENCE = sizeup,swap,vt_swap
 # Repairs aim 10% inside the transition and load limits, since the routed
 # wires come out a little longer than the estimates.

@@ -66,7 +66,7 @@ FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_CONSTRAINTS) \
   $(addprefix $(FLOW_DIR)/,floorplan.py setup_dont_use.tcl plan_names.tcl pins.tcl mesh_tracks.tcl placement_plan.tcl \
     tapcell.tcl pdn.tcl post_grid.tcl scan_common.tcl scan_swap.tcl set_rc.tcl write_def.tcl)
 PLACE_INPUTS := $(addprefix $(FLOW_DIR)/,setup_dont_use.tcl scan_common.tcl location_groups.tcl scan_stitch.tcl post_place.tcl port_buffers.tcl \
-  pre_global_place.tcl pre_resize.tcl macro_input_buffers.tcl post_resize.tcl)
+  pre_global_place.tcl pre_resize.tcl macro_input_buffers.tcl post_resize.tcl post_detail_place.tcl)
 CTS_INPUTS := $(FLOW_CONSTRAINTS) $(addprefix $(FLOW_DIR)/,setup_dont_use.tcl set_rc.tcl cts_prepare.tcl post_cts.tcl timing_modes.tcl \
   test_clock_tree.tcl balance_test_clock.tcl location_groups.tcl clock_slews.tcl)
 GRT_INPUTS := $(FLOW_CONSTRAINTS) $(addprefix $(FLOW_DIR)/,setup_dont_use.tcl set_rc.tcl global_route_setup.tcl post_global_route.tcl timing_modes.tcl \

@@ -170,6 +170,11 @@ foreach entry $::macro_clock_pins {
   incr macro_buffers
   utl::info FLW 932 "$inst_name/$pin_name beside [$nearest getName], [format %.1f [expr { $nearest_distance / 1000.0 }]] um away"
 }
+
+# Each drives a 25 fF macro pin at every edge. Three side by side on one
+# rail at a channel's edge dropped VSS by 2.3% there, so each keeps a
+# micron of free sites on both sides and the buffers spread over the rows.
+set_placement_padding -instances [get_cells macro_clock_buffer_*] -left 20 -right 20
 global_connect
 detailed_placement
 
@@ -220,9 +225,11 @@ for { set pass 1 } { $pass <= 12 } { incr pass } {
 }
 
 # The levels above the leaves take the strongest buffer once the tree
-# stands, and so do the macro clock buffers: release 1.2's tree kept four
-# third-level mclk buffers at BUFx8 and BUFx6f, which cost 10 to 15 ps on
-# every register below them.
+# stands: release 1.2's tree kept four third-level mclk buffers at BUFx8 and
+# BUFx6f, which cost 10 to 15 ps on every register below them. A macro's
+# own clock buffer keeps the size of the leaf buffer beside it. Made
+# BUFx16f, two or three of them side by side at the macro pins on a
+# channel's edge dropped VSS by 2.34% there.
 set strongest [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set upsized 0
 foreach root_cell {u_mclk_controller.u_combine.u_cell u_fclk_controller.u_combine.u_cell} {
@@ -237,7 +244,7 @@ foreach root_cell {u_mclk_controller.u_combine.u_cell u_fclk_controller.u_combin
       set output [[$inst findITerm Y] getNet]
       set leaf 0
       foreach load [$output getITerms] {
-        if { [$load isInputSignal] && [register_clock_pin $load] } {
+        if { [$load isInputSignal] && ([register_clock_pin $load] || [[[$load getInst] getMaster] isBlock]) } {
           set leaf 1
           break
         }
