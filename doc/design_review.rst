@@ -7,8 +7,10 @@ concrete cases through it. Findings DR-1 to DR-14 come from the first review
 and R2-1 to R2-5 from a second review of the plan. L-1 onwards were found
 later by the models, the testbench and the layout runs, C-1 to C-10 by a
 review of the first whole sign-off run (R4), E-1 to E-5 by a review of
-release 1.1, and CG-1 to CG-4 by a review of the plan to gate the clocks of
-the load-enabled registers (release 1.3). Each row gives the failing
+release 1.1, CG-1 to CG-4 by a review of the plan to gate the clocks of
+the load-enabled registers (release 1.3), and D-1 to D-9 by simulation of
+the design through its ports at queue depths 24 and 48, after release 1.2.
+Each row gives the failing
 case, its severity, the fix now in Hooghly-MCS specification or Hooghly-MCS
 interface, and the test or run that covers it. The Murphi models run under
 ``make model``, and their counterexamples C1 to C12 are listed in Hooghly-MCS
@@ -589,4 +591,89 @@ specification, section Model checking.
        2.1 fF.
      - Record of the activity and break-even study; the power check of the
        closing run (record R13)
-
+   * - D-1
+     - The command table put RD and WR with CA10 (AP) low, WR with CA11
+       (WR_Partial) low and the column on CA5:0, and PREab as 5'b11011 with
+       CA13 set. A DDR5 device closes the row after every RD and WR, takes
+       every WR as masked, aliases lines that differ in address bit 6, and
+       reads the PREab as PREpb of bank 0 of group 0.
+     - High
+     - The command table follows the JESD79-5 truth table (Hooghly-MCS
+       interface, section Commands): column on CA7:2, CA10 high on RD and
+       WR, CA11 high on WR, PREab 5'b01011 with CA10 low.
+     - The bench's decoder, checker and DRAM model in every run; the
+       hazards run's first step (column 9, lines apart in bit 6)
+   * - D-2
+     - An mclk reset right after a REFab cleared the rank's tRFC count, and
+       the 256-cycle guard let the first PREab out 283 cycles after the
+       REFab at T_RFC 354.
+     - High
+     - The T_RFC count runs through an mclk reset unless
+       ``dfi_init_complete`` is low (Hooghly-MCS specification, section
+       Refresh).
+     - The checker's tRFC across mclk resets; the refresh run's step at
+       T_RFC 354 and 600; command-path run refresh_mclk_reset
+   * - D-3
+     - Refresh waited for the traffic path to be ready, so no REFab went out
+       while ``fclk_rst_n`` was held low or pulsed within the guard, and the
+       owed count stopped at seven.
+     - High
+     - Refresh runs through an fclk reset and its guard, and an interval
+       that ends with seven owed waits (Hooghly-MCS specification, section
+       Refresh).
+     - The checker's refresh rate through fclk resets; the refresh run's
+       steps; command-path runs refresh_fclk_held and refresh_fclk_pulses
+   * - D-4
+     - The starvation hold covered only the starved entry's bank. Under a
+       stream of RDs to other banks a starved WR (needing T_RTW), a starved
+       RD of the other rank (T_RANK) or a starved ACT never found a free
+       slot.
+     - High
+     - The kept starved entry holds every other entry's commands at every
+       bank, refresh and page close excepted, and a starved read is offered
+       only while the read buffer has room (Hooghly-MCS specification,
+       section Starvation).
+     - The scoreboard's bound of a row cycle in every run; the starve run's
+       streams; command-path runs starve_*
+   * - D-5
+     - R, R, W, R to one line: only the read that the write waits on was
+       promoted, so the first read could not issue in the dependency drain,
+       and every other read waited until it starved.
+     - High
+     - Every read of a queued write's dependency chain is promoted
+       (Hooghly-MCS specification, section Read mode and write drain).
+     - The drain run's chain step (bound 482 cycles); command-path run
+       chain; Murphi variant promote_direct_only
+   * - D-6
+     - Reads stuck behind a full read buffer counted for the drain rules: they
+       aged past DRAIN_READ_AGE and kept the read queue non-empty, so no WR
+       issued while the mesh withheld read-return credits.
+     - High
+     - Reads count for no drain rule while the read buffer has no room
+       (Hooghly-MCS specification, section Read mode and write drain).
+     - The full run's withheld-credit step; command-path run full_buffer;
+       Murphi variants full_buffer_counts and starve_full_buffer
+   * - D-7
+     - A beat without a credit in the cycle after its write request was
+       dropped, and every later line was paired one beat off.
+     - Medium
+     - A write request awaits data from the cycle after it is accepted
+       (Hooghly-MCS interface, section Write data).
+     - The hazards run's last step
+   * - D-8
+     - The requirements have the row predictors choose write-drain batches;
+       the predictor feeds only the page close and the reuse mark, and the
+       write queue offers its oldest ready write.
+     - Medium
+     - Not built. The README lists it as a missed target.
+     - None
+   * - D-9
+     - Two checks had been eased: the pending hold row matched a whole
+       launch and capture row with no bound on its figures, and the floorplan
+       utilization bound had become one-sided.
+     - Medium
+     - The hold row is gone, since the layout meets hold. The utilization
+       bound is 62% within a point, or a pending row that states the figure
+       within half a point, from 57% up.
+     - Routed slack check and the fault scan_in_hold_miss; floorplan check
+       and its demonstration

@@ -12,14 +12,15 @@ it. R9 moved the fclk pin and the non-data mesh pins, which R10 keeps, and
 R10's buffering changes the clock insertion and the boundary timing (section
 Changes in R9 and R10). Its chains follow its own placement.
 
-The hand-off LEF and Liberty files in the repository are now those of the
-clock-gated layout G7 of release 1.3, which is not made yet (Hooghly-MCS
-runs, record R13). G7's LEF equals release 1.2's: the outline and pins are
-unchanged. Its Liberty views carry G7's boundary timing, which these notes
-do not describe yet, and release 1.2's views stand at its commit ed7986b.
-The figures below are release 1.2's until release 1.3 rebuilds these notes,
-with the change in power per copy and the load step when the gates open at
-the start of a burst.
+The hand-off LEF and Liberty files in the repository are those of layout
+R14, which holds the clock gates and the mends of Hooghly-MCS design review,
+rows D-1 to D-7 (Hooghly-MCS runs, record R14). Its LEF equals release
+1.2's: the outline and pins are unchanged. Its Liberty views carry R14's
+boundary timing, and release 1.2's views stand at its commit ed7986b. The
+tables and figures below are still release 1.2's (R10) and were not rebuilt
+for R14; R14 draws 68.39 mW on the workload against R10's 79.06 mW, and
+its clock insertion and skew are given in the README and record R14. The
+load step when the gates open at the start of a burst is not yet described.
 
 
 Pins
@@ -873,7 +874,10 @@ The PHY must:
   trained and calibrated, since the block issues no mode register, ZQ or
   training command,
 * keep ``dfi_init_complete`` high once it has risen, except while
-  ``mclk_rst_n`` is low,
+  ``mclk_rst_n`` is low, and hold it low through the mclk reset that
+  follows scan test, since each rank's ``T_RFC`` count runs through an mclk
+  reset while it is high and scan leaves any value there (up to 65,535
+  cycles before the rank's first command),
 * take ``dfi_wrdata`` in the cycles of ``dfi_wrdata_en``, with
   ``T_WRDATA_EN`` programmed to the PHY's write latency,
 * return the four slices of each read in order with ``dfi_rddata_valid``,

@@ -701,7 +701,9 @@ straight from a port.
      - a beat leaving, or reset
 
 That is 8,662 flops behind 456 gates in the RTL. The rest of the 10,830
-registers with an enable stay on the free clock. The per-entry flags that
+registers with an enable of release 1.2's RTL stay on the free clock, and so
+does the 9-bit refresh guard counter that came with the mends of review row
+D-3. The per-entry flags that
 change between queue writes (dependency valid, bank open, row hit, recent,
 last, starved, waited) stay there, because a gate opened only by the queue
 write would block those updates. So do the registers whose enable is the
@@ -1151,10 +1153,11 @@ all. At 2 to 5 HB cells each they take 4,700 to 11,800 cells, and flop hold and
 the tree about 3,900 more.
 
 With the clock gating of release 1.3 the hold multiplexers of 8,662 flops
-go: synthesis gives 58,435 cells in place of 73,222, and the gated layout
-places 75,539 to 77,419 standard cells in the layouts G2 to G6 (record R13)
-against release 1.2's 87,439.
-Nothing is added to restore the planned count.
+go: synthesis gives 57,598 cells in place of 73,222 on the RTL of main, and
+its layout R14 places 75,589 standard cells (record R14) against release
+1.2's 87,439. Nothing is added to restore the planned count. The core stays
+the frozen outline, so the cells after the scan swap and the macros fill
+58.2% of it at the floorplan.
 
 The plan's logic estimate at ``QUEUE_DEPTH`` = 40, before ASAP7 buffering, is
 about 61,000 cells.

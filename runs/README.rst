@@ -274,6 +274,34 @@ final DEF, byte for byte.
      - not read
      - not read
      - 76,371 placed cells; 67.90 mW; G6: +8.9 ps, +7.4 ps, 77,419 cells, 68.33 mW; G7 in record R13
+   * - G8 to G14 tree passes that no longer stall, a trunk buffer at each
+       root, routed setup by threshold swaps, on the RTL of cadc565 (record
+       R14)
+     - GDS; own clock-tree check on G8, G9 and G12
+     - +2.4 (G14, flow)
+     - 0
+     - +8.3
+     - not read
+     - router DRC 0 on G8
+     - G12: mclk skew 54.0 ps, insertion 374.6 ps in shift
+   * - I1 to I4 the mended RTL; I2 whole sign-off run with --record (record
+       R14)
+     - I2: whole sign-off, SIGNOFF FAIL (ir, faults), 28 checks passed
+     - +12.6 (I2, sign-off)
+     - 0
+     - +7.4
+     - not read
+     - sign-off drc passed (I2)
+     - I2: 67.975 mW; VSS drop 2.34%
+   * - R14 whole sign-off run with --record on the mended RTL (record R14)
+     - whole sign-off, SIGNOFF PASS, 30 checks passed, none open; own
+       checks passed but equivalence-final (INCONCLUSIVE)
+     - +15.3 (sign-off)
+     - 0
+     - +7.3
+     - not read
+     - sign-off drc passed; router DRC 0
+     - 75,589 placed cells; 68.39 mW; VSS drop 1.73%
 
 Records: `first synthesis and queue depth <01-synthesis-and-depth.rst>`_,
 `placed timing <02-placed-timing.rst>`_, `first route and sign-off
@@ -283,5 +311,6 @@ Records: `first synthesis and queue depth <01-synthesis-and-depth.rst>`_,
 recovery <08-cell-recovery.rst>`_, `second attempt at the cell and power targets
 <09-cell-recovery-2.rst>`_, `release 1.2 <10-release-1.2.rst>`_, `activity and break-even of the
 load-enabled registers <11-gating-activity.rst>`_, `clock-gated layout
-<12-gated-layout.rst>`_. ``signoff.csv`` is written by the sign-off command's
-``--record`` option in run R10.
+<12-gated-layout.rst>`_, `defects found through the ports and their layout
+<13-defect-mends.rst>`_. ``signoff.csv`` is written by the sign-off command's
+``--record`` option in run R14.
