@@ -195,7 +195,10 @@ demonstration. ``make equivalence-final`` ended ``Verdict: INCONCLUSIVE
 (exit 2): no-proof no relation between the registers was found`` after
 about 10 minutes, and stays a failing own check. The floorplan check, the
 placed and routed slack checks, router DRC and the early sign-off passed as
-in CI.
+in CI. CI's script on a clean clone of commit b944ea1, with an empty HOME,
+passed (``make test``: function checks, flow, placed and routed slack,
+router DRC, floorplan check, early sign-off, scan shift), and its final DEF
+equals R14's byte for byte.
 
 What was not done
 -----------------
