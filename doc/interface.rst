@@ -667,9 +667,9 @@ on the DFI for five mclk cycles, the synchronizer's latency and a command
 already picked. From then on none appears until the guard has ended, a few
 cycles before ``mesh_link_up`` rises, except that refresh (PREab and REFab)
 goes on at ``T_REFI`` through an fclk reset alone and its guard. After an mclk
-reset the first commands are PREab to both ranks. ``T_RFC`` after a REFab
-holds across an mclk reset, since the DRAM keeps counting through it, unless
-``dfi_init_complete`` is low during the reset.
+reset the first command to each rank is a PREab to that rank. ``T_RFC`` after
+a REFab holds across an mclk reset, since the DRAM keeps counting through it,
+unless ``dfi_init_complete`` is low during the reset.
 
 Write data
 ----------

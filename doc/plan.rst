@@ -795,8 +795,8 @@ predictor, and a command already picked when it asserts still reaches the DFI.
 Because bank state survives an fclk reset, the open rows stay known, and
 refresh goes on. An mclk reset clears all of these but the ``T_RFC`` count of
 a rank (Refresh), sets the DFI outputs to deselect, and takes every bank as
-possibly open, so the scheduler issues PREab to both ranks before any
-activate.
+possibly open, so the scheduler issues a PREab to each rank before any other
+command to it.
 
 Guard
 -----
