@@ -8,8 +8,10 @@ and R2-1 to R2-5 from a second review of the plan. L-1 onwards were found
 later by the models, the testbench and the layout runs, C-1 to C-10 by a
 review of the first whole sign-off run (R4), E-1 to E-5 by a review of
 release 1.1, CG-1 to CG-4 by a review of the plan to gate the clocks of
-the load-enabled registers (release 1.3), and D-1 to D-9 by simulation of
-the design through its ports at queue depths 24 and 48, after release 1.2.
+the load-enabled registers (release 1.3), D-1 to D-10 by simulation of
+the design through its ports at queue depths 24 and 48, after release 1.2,
+and P-1 to P-9 by a review of the plan for batch writes and for refresh
+through an mclk reset.
 Each row gives the failing
 case, its severity, the fix now in Hooghly-MCS specification or Hooghly-MCS
 interface, and the test or run that covers it. The Murphi models run under
@@ -677,3 +679,64 @@ specification, section Model checking.
        within half a point, from 57% up.
      - Routed slack check and the fault scan_in_hold_miss; floorplan check
        and its demonstration
+   * - D-10
+     - An mclk reset with ``dfi_init_complete`` high cleared each rank's
+       refresh interval and owed counts while the DRAM ran on. Resets of 16
+       cycles every 2,000 to 4,000 cycles gave rank 0 no REFab at all, and a
+       reset while rank 0 owed four let a read stream postpone four more.
+     - High
+     - The interval and owed counts are kept and run on through an mclk reset
+       unless ``dfi_init_complete`` is low during it, as the ``T_RFC`` count
+       is (Hooghly-MCS specification, section Refresh).
+     - The checker's refresh rate through mclk resets; the refresh run's
+       steps with repeated mclk resets and with a reset while rank 0 owes
+       four
+   * - P-1
+     - A rank can owe five from the start of an interval while ``T_RFC``
+       after its last REFab, or a write's recovery, holds it back. An mclk
+       reset that falls then and lasts ``T_REFI`` - 300 cycles (the first
+       bound) delays its REFab past the interval's end, six owed.
+     - High
+     - The bound is ``T_REFI`` - max(``T_RFC``, 250) - 320 cycles (4,006 at
+       the reset values), stated in Hooghly-MCS specification, section
+       Refresh, and Hooghly-MCS integration notes, section DFI and PHY.
+     - The refresh run's longest-reset step (a reset of ``T_REFI`` - 300
+       cycles entered owing five, on a rank that ``T_RFC`` no longer holds).
+       The case held by ``T_RFC`` rests on the derivation alone
+   * - P-2
+     - If refresh waited for the traffic guard, an fclk reset held low past
+       the end of an mclk reset would stop refresh for as long as it lasts.
+     - High
+     - Refresh waits only for its own guard, 256 cycles from the release of
+       the mclk reset, which an fclk reset does not start or lengthen
+       (Hooghly-MCS specification, section Refresh).
+     - The refresh run's steps with ``fclk_rst_n`` held low and pulsed;
+       command-path run refresh_fclk_held. An mclk reset inside a long fclk
+       reset is not run
+   * - P-3
+     - An mclk reset returns the mclk copies of the settings to their reset
+       values, and refresh resumes 256 cycles later at those values. A DRAM
+       that needs a longer ``T_RFC`` or ``T_RP`` or a shorter ``T_REFI`` is
+       then refreshed out of its timing before an APPLY can follow.
+     - High
+     - Not changed in the design. The PHY must hold ``dfi_init_complete`` low
+       through every mclk reset for such a DRAM, so that it is initialized
+       again (Hooghly-MCS integration notes, section DFI and PHY).
+     - None; a rule of the integration notes
+   * - P-4
+     - A REFab in the command register when the mclk reset asserts is
+       cleared from the DFI outputs, but the kept owed count would still take
+       it as issued, and one refresh would be lost.
+     - Medium
+     - The owed count ignores a REFab at the edge at which the reset clears
+       the DFI outputs (Hooghly-MCS specification, section Refresh).
+     - No directed case reaches that edge; the checker's refresh rate in the
+       refresh and reset runs
+   * - P-5
+     - "While ``dfi_init_complete`` is high" did not say which copy. The
+       registered copy reads low during every reset, so counts kept by it
+       would be cleared by every mclk reset.
+     - Low
+     - The counts follow the pin through a register that the reset does not
+       clear (Hooghly-MCS specification, section Refresh).
+     - The refresh run's step with repeated mclk resets

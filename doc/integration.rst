@@ -874,10 +874,23 @@ The PHY must:
   trained and calibrated, since the block issues no mode register, ZQ or
   training command,
 * keep ``dfi_init_complete`` high once it has risen, except while
-  ``mclk_rst_n`` is low, and hold it low through the mclk reset that
-  follows scan test, since each rank's ``T_RFC`` count runs through an mclk
-  reset while it is high and scan leaves any value there (up to 65,535
-  cycles before the rank's first command),
+  ``mclk_rst_n`` is low,
+* keep it high through an mclk reset only while the DRAM keeps running
+  without a new initialization, since each rank's refresh interval, owed
+  refresh and ``T_RFC`` counts then run on through the reset,
+* hold it low during an mclk reset whose pin is low for more than
+  ``T_REFI`` - max(``T_RFC``, 250) - 320 mclk cycles (4,006 cycles at the
+  reset values), and initialize the DRAM again before raising it, because
+  the block cannot then keep every rank within four postponed refreshes
+  (Hooghly-MCS specification, section Refresh),
+* hold it low during every mclk reset if the DRAM needs a longer ``T_RFC``
+  or ``T_RP``, or a shorter ``T_REFI``, than the reset values (Hooghly-MCS
+  interface, section Register map), because the mclk copies of the settings
+  return to those values at the reset and refresh resumes, 256 cycles after
+  it, before an APPLY can restore the programmed ones,
+* hold it low through the mclk reset that follows scan test, since scan
+  leaves any value in the refresh counts (up to 65,535 cycles before a
+  rank's first command),
 * take ``dfi_wrdata`` in the cycles of ``dfi_wrdata_en``, with
   ``T_WRDATA_EN`` programmed to the PHY's write latency,
 * return the four slices of each read in order with ``dfi_rddata_valid``,

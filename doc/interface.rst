@@ -669,7 +669,11 @@ cycles before ``mesh_link_up`` rises, except that refresh (PREab and REFab)
 goes on at ``T_REFI`` through an fclk reset alone and its guard. After an mclk
 reset the first command to each rank is a PREab to that rank. ``T_RFC`` after
 a REFab holds across an mclk reset, since the DRAM keeps counting through it,
-unless ``dfi_init_complete`` is low during the reset.
+unless ``dfi_init_complete`` is low during the reset. Each rank's refresh
+interval and owed refreshes run on through such a reset in the same way, so
+a rank has at most four refreshes postponed across an mclk reset whose pin is
+low for at most ``T_REFI`` - max(``T_RFC``, 250) - 320 cycles (Hooghly-MCS
+specification, section Refresh).
 
 Write data
 ----------

@@ -479,13 +479,41 @@ at its end until a REFab has been issued, so no owed refresh is dropped.
 
 Refresh goes on through an fclk reset and its guard, which keep the bank state
 and the refresh counters, so the DRAM is refreshed however long the fclk reset
-lasts. An mclk reset clears the interval and owed counts, and refresh starts
-again when its guard has ended. The ``T_RFC`` count that starts at a REFab is
-loaded from ``T_RFC`` at that time and runs on through an mclk reset, since
-the DRAM keeps counting tRFC. The mclk reset clears it only while
-``dfi_init_complete`` is low, at power-up or a DRAM initialization, when no
-refresh can be under way. The first PREab after the reset waits for it like
-every other command to the rank.
+lasts.
+
+While ``dfi_init_complete`` stays high through an mclk reset the DRAM is not
+initialized again and keeps running, so each rank's interval, owed and
+``T_RFC`` counts are kept and go on counting through the reset. The ``T_RFC``
+count is loaded from ``T_RFC`` at a REFab and the interval count from
+``T_REFI`` at the end of each interval, and a reset changes neither. Refresh
+commands resume when the mclk guard has ended, with the first PREab to each
+rank, which waits for the rank's ``T_RFC`` count like every other command, and
+the refreshes owed meanwhile then follow at refresh priority where five are
+owed. An mclk reset clears the three counts, and starts rank 1's interval at
+``T_REFI`` / 2, only while ``dfi_init_complete`` is low during it, at power-up
+or a DRAM initialization, when no refresh can be under way. The counts look at
+the ``dfi_init_complete`` pin, through a register that the reset does not
+clear. A REFab that is in the command register when the reset asserts never
+reaches the DFI and is still owed.
+
+Refresh commands wait after an mclk reset for their own guard, 256 cycles from
+the release of the mclk reset. An fclk reset neither starts nor lengthens it.
+The mclk copies of the settings are back at their reset values after the
+reset, and the refresh that resumes uses them until the next APPLY.
+
+A rank can hold five owed refreshes from the start of an interval while
+``T_RFC`` after its last REFab, or the recovery of a write (at most
+``T_WRDATA_EN`` + 4 + ``T_WR``, 250 cycles by the programming rules), keeps
+its PREab and REFab back, and an mclk reset can fall just then. Its REFab must
+still issue before that interval ends. After the pin rises the REFab needs at
+most 3 cycles of synchronizer, the 256-cycle guard, the PREab and ``T_RP``,
+under 300 cycles at the reset settings. An mclk reset with
+``dfi_init_complete`` high therefore keeps every rank within four postponed if
+the pin is low for at most ``T_REFI`` - max(``T_RFC``, 250) - 320 cycles, with
+``T_REFI`` and ``T_RFC`` as programmed before the reset (4,006 cycles,
+3.34 us, at the reset values). A longer reset needs a DRAM initialization, so
+the PHY must then hold ``dfi_init_complete`` low during it (Hooghly-MCS
+integration notes, section DFI and PHY).
 
 Latency and throughput
 ----------------------
@@ -756,12 +784,12 @@ Each reset alone
      - Clears
      - Keeps
    * - ``mclk_rst_n``
-     - The traffic path (below), bank state, refresh timers, the DFI command,
+     - The traffic path (below), bank state and timers, the DFI command,
        write-data and read-data pipelines, the mclk copies of the settings
        (back to their reset values), and the predictor SRAMs (cleared in the
        256 cycles after the reset)
-     - The APB register file, and the ``T_RFC`` count of each rank while
-       ``dfi_init_complete`` is high
+     - The APB register file, and each rank's interval, owed refresh and
+       ``T_RFC`` counts while ``dfi_init_complete`` is high (Refresh)
    * - ``fclk_rst_n``
      - The traffic path
      - Bank state, refresh timers, the DFI command, write-data and read-data
@@ -793,8 +821,9 @@ the crossed counts, the drain state and the write sequence, and restarts the
 guard. It keeps the bank table, the timers, the refresh counters and the
 predictor, and a command already picked when it asserts still reaches the DFI.
 Because bank state survives an fclk reset, the open rows stay known, and
-refresh goes on. An mclk reset clears all of these but the ``T_RFC`` count of
-a rank (Refresh), sets the DFI outputs to deselect, and takes every bank as
+refresh goes on. An mclk reset clears all of these but the refresh counts of
+each rank while ``dfi_init_complete`` is high (Refresh), sets the DFI outputs
+to deselect, and takes every bank as
 possibly open, so the scheduler issues a PREab to each rank before any other
 command to it.
 

@@ -154,6 +154,13 @@ module scheduler
     end
   end
 
+  // the refresh counters follow dfi_init_complete through an mclk reset too
+  logic init_level;
+
+  always_ff @(posedge clock) begin
+    init_level <= dfi_init_complete;
+  end
+
   always_ff @(posedge clock) begin
     if (queue_reset) begin
       traffic_ready <= 1'b0;
@@ -296,17 +303,20 @@ module scheduler
     // owed refresh is dropped
     assign interval_end = refresh_interval[r] == 16'd0;
     assign interval_held = interval_end & (refresh_owed[r] == 3'd7);
-    assign interval_counted = init_complete & interval_end & ~interval_held;
-    assign refreshed = command_valid & command_refresh & (command_bank[5] == 1'(r));
+    assign interval_counted = init_level & interval_end & ~interval_held;
+    // a REFab in the command register when the reset asserts never reaches the DFI, since the
+    // reset clears the output register, so it pays nothing off
+    assign refreshed = command_valid & command_refresh & (command_bank[5] == 1'(r)) & ~mclk_reset;
 
-    // rank 1 starts half an interval later so that the ranks do not refresh together
+    // the DRAM runs on through an mclk reset and owes its refreshes meanwhile, so the reset
+    // clears the counts only while dfi_init_complete is low, before the DRAM is initialized;
+    // rank 1 then starts half an interval later so that the ranks do not refresh together
     always_ff @(posedge clock) begin
-      if (mclk_reset) begin
+      if (mclk_reset & ~dfi_init_complete) begin
         refresh_interval[r] <= (r == 0) ? SETTINGS_RESET.t_refi : SETTINGS_RESET.t_refi >> 1;
         refresh_owed[r] <= '0;
-        initial_precharge[r] <= 1'b1;
       end else begin
-        if (init_complete & ~interval_held) begin
+        if (init_level & ~interval_held) begin
           refresh_interval[r] <= interval_end ? settings.t_refi - 16'd1 : refresh_interval[r] - 16'd1;
         end
         if (interval_counted & ~refreshed) begin
@@ -314,9 +324,14 @@ module scheduler
         end else if (refreshed & ~interval_counted) begin
           refresh_owed[r] <= refresh_owed[r] - 3'd1;
         end
-        if (command_valid & command_precharge_all & (command_bank[5] == 1'(r))) begin
-          initial_precharge[r] <= 1'b0;
-        end
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      if (mclk_reset) begin
+        initial_precharge[r] <= 1'b1;
+      end else if (command_valid & command_precharge_all & (command_bank[5] == 1'(r))) begin
+        initial_precharge[r] <= 1'b0;
       end
     end
 
