@@ -667,8 +667,11 @@ specification, section Model checking.
        the predictor feeds only the page close and the reuse mark, and the
        write queue offers its oldest ready write.
      - Medium
-     - Not built. The README lists it as a missed target.
-     - None
+     - Batch writes: a write whose row counter is at or above
+       ``KEEP_OPEN_THRESHOLD`` goes ahead of older writes in each kind of
+       command (Hooghly-MCS specification, section Read mode and write
+       drain). Reviewed as P-1 to P-9.
+     - The drain run's batch-write step
    * - D-9
      - Two checks had been eased: the pending hold row matched a whole
        launch and capture row with no bound on its figures, and the floorplan
@@ -740,3 +743,47 @@ specification, section Model checking.
      - The counts follow the pin through a register that the reset does not
        clear (Hooghly-MCS specification, section Refresh).
      - The refresh run's step with repeated mclk resets
+   * - P-6
+     - Writes that are not batch writes wait while hot-row writes keep
+       arriving. At depth 24, six cold writes outlast every watermark drain,
+       which ends at ``WRITE_LOW`` with the same six queued, and each leaves
+       only as the starved entry after ``STARVE_AGE``.
+     - Medium
+     - A write still queued when a drain ends, a restart without a gap
+       included, is a batch write from then on (Hooghly-MCS specification,
+       section Read mode and write drain).
+     - The drain run's passed-over step, which fails on a copy of the RTL
+       without the rule
+   * - P-7
+     - The lookup of a write's counter has the SRAM port last, so under a
+       drain to the same pair of bank groups about half the lookups are
+       dropped, and a value read once goes stale while the write waits.
+     - Medium
+     - Every counter read after a command sets or clears the marks of all
+       queued writes to the same bank and row hash, and a lookup that meets
+       an update of the same counter in flight is dropped, that update's
+       result setting the mark instead (Hooghly-MCS specification, section
+       Page policy and row predictor).
+     - The drain run's step in which reads raise a waiting write's counter,
+       which fails on a copy of the RTL without those marks. A mark cleared
+       by a falling counter is not tested
+   * - P-8
+     - A lookup result could land on a write entry that was freed and
+       written again while the lookup was in flight.
+     - Low
+     - A result is discarded if its entry is written at the edge that would
+       load it. A write entry is picked at E4 at the earliest and written
+       again at E5, after the result, so no earlier reuse exists.
+     - The derivation and the comment in the RTL; no run reaches the case
+   * - P-9
+     - The batch rule could not be checked at the ports without the SRAM's
+       schedule, and the predictor has no say in when a drain starts or
+       ends, or in its size.
+     - Medium
+     - The specification gives the edges of the lookup, its drop rules and
+       the edge at which marks load. The drain's start and end rules stay as
+       they are, for read latency and the liveness of DR-7; the predictor
+       chooses which queued writes a drain takes and in what order.
+     - The drain run's three batch-write steps, each directed so that no
+       lookup is dropped; the counters are not modelled from the DFI in
+       general

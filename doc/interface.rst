@@ -865,7 +865,7 @@ Every timing register is in mclk cycles.
      - KEEP_OPEN_THRESHOLD
      - 8
      - 2
-     - Predictor count that keeps a row open
+     - Predictor count that keeps a row open and makes a write a batch write
    * - 0x098
      - SPECULATIVE_ENABLE
      - 1
@@ -933,10 +933,11 @@ Requests that meet
        accepted before it, or the DRAM's content if there is none. Their
        column commands issue in that order.
    * - Same bank, different lines
-     - The order is free, within the DFI timing and the starvation rule of
-       Hooghly-MCS specification, section Scheduling.
+     - The order is free, within the DFI timing, the batch order of the
+       writes of a drain and the starvation rule of Hooghly-MCS
+       specification, section Scheduling.
    * - Different banks
-     - The order is free.
+     - The order is free, within the batch order of the writes of a drain.
    * - Read returns
      - Lines return in the order of their RD commands, which may differ from
        the order of acceptance for different lines.

@@ -120,7 +120,8 @@ by an ``age_matrix``. ``bank_state`` holds, for 2 ranks of 32 banks (8 bank
 groups of 4), the open row, the per-bank timers and the rank timers (tRRD,
 tFAW, turnaround), and registers the ready vectors. ``arrival_stage`` makes the
 same-line match and the row-hit lookup for each new request.
-``row_predictor`` holds the reuse counters in four SRAMs. ``scheduler`` holds
+``row_predictor`` holds the reuse counters in four SRAMs and gives the write
+queue the batch marks of its writes. ``scheduler`` holds
 the pick, the guard, the drain state, the refresh counters and the page
 policy, and ``dfi_command`` encodes the command into phases p0 and p1 and
 registers the DFI outputs.
@@ -330,7 +331,10 @@ Pick
 ----
 
 Each queue offers one entry per cycle: its oldest ready column command if it
-has one, else its oldest ready row command. Oldest means that no older entry of
+has one, else its oldest ready row command. The write queue takes batch writes
+first in each kind (Read mode and write drain). A write is picked at E4 at the
+earliest, because its data-complete flag loads one edge after the queue
+write. Oldest means that no older entry of
 the same queue is ready, by the age matrix. A read column command is offered
 only if ``read_buffer_ready`` was high in the cycle before. One command at most
 is issued per cycle, in this order of priority:
@@ -406,6 +410,32 @@ carries on as an idle drain if the read queue is empty and the write count is
 below ``WRITE_HIGH``. Without this, one cycle with no write eligible is lost
 at each restart, which costs the peak rate.
 
+The row predictor chooses the writes that a drain takes first, the batch
+writes. Each queued write carries a batch mark, which is set while the last
+reading of its row's predictor counter was at or above
+``KEEP_OPEN_THRESHOLD``, that is while its row is predicted for reuse (Page
+policy and row predictor). A write is a batch write while its mark is set,
+and also from the time that a later request (read or write) to its line
+arrives, because that request cannot issue before it, or that a drain ends
+with the write still queued, so that a write passed over once goes with the
+next drain. In each cycle the write queue offers, in this order:
+
+#. its oldest ready column command of a batch write,
+#. its oldest ready column command,
+#. its oldest ready row command of a batch write,
+#. its oldest ready row command.
+
+A drain therefore opens the rows of batch writes, and issues their column
+commands, ahead of the other writes, which issue when no batch write is ready.
+The rules that start and end a drain do not look at the batch, so a drain that
+ends at ``WRITE_LOW`` or after ``DRAIN_WRITES`` leaves the writes to rows not
+predicted for reuse queued, where later writes to their rows can join them.
+Those writes are batch writes from then on and are taken first by the next
+drain, in age order among the other batch writes. A drain ends here also when
+it carries on without a gap. Outside a drain the order is not seen, since
+only a starved write issues (Starvation), and the starved entry is chosen by
+arrival alone.
+
 Starvation
 ----------
 
@@ -457,6 +487,25 @@ floor of 0, by a PREpb of a row that had no such second access. PREab and REFab
 do not update counters. An update or lookup that meets the write of an earlier
 update on the same macro is dropped. Every SRAM output goes straight into a
 flop.
+
+The batch mark of a queued write (Read mode and write drain) follows the
+counter of its row. The counter is looked up in the cycle after the queue
+write at E1, its result is registered at E4, and the mark loads at E5, so the
+first pick that sees it is at E6. This lookup has the SRAM port last. It is
+dropped, and the mark stays clear, while the SRAMs are being cleared, when the
+same SRAM is used in that cycle by the read that follows a command or by the
+write of an update, and when an update of the same counter is still between
+its read and its write. In the last case that update's own result sets the
+mark. A result is discarded if its entry is written again at the edge that
+would load it.
+
+Every counter read that follows a command (a column command, or a PREpb of a
+row with no second column command) then sets or clears the marks of all
+queued writes to the same bank and row hash, as the updated counter is at or
+above ``KEEP_OPEN_THRESHOLD`` or below it. The marks load five edges after
+the pick of the command, one edge after the page close sees the same result, and a mark taken in the same cycle from a lookup
+gives way to it. Each mark is compared with the threshold in force when it
+is taken, and an APPLY of a new threshold does not compare the marks again.
 
 After every mclk reset the four SRAMs are cleared in 256 mclk cycles. Until the
 clear is done every counter reads as 0, and requests are served meanwhile.
@@ -1301,8 +1350,8 @@ while a starved entry is kept. For liveness, from every reachable state the
 queues, FIFO and buffers can empty even if the mesh sends nothing more.
 
 It leaves out resets and the link going down, refresh, every timing relation,
-more than one bank, the predictor (page close and speculative issue are free
-choices), ``DRAIN_WRITES`` above 1, the sizing of the request FIFO, the PHY's
+more than one bank, the predictor (page close, speculative issue and the batch
+order of writes are free choices, since any eligible entry can issue), ``DRAIN_WRITES`` above 1, the sizing of the request FIFO, the PHY's
 read-data timing and the APB registers.
 
 .. list-table::

@@ -63,6 +63,7 @@ module command_path
   logic [ENTRY_BITS:0]             arrival_dependency;
   logic [DEPTH-1:0]                read_match_last;
   logic [DEPTH-1:0]                write_match_last;
+  logic [ENTRY_BITS-1:0]           write_arrival_entry;
   logic [7:0]                      write_count;
 
   // issued command
@@ -153,9 +154,17 @@ module command_path
   logic [5:0]                      prediction_bank;
   logic                            prediction_keep;
   logic [63:0]                     keep_open;
+  logic                            batch_valid;
+  logic [ENTRY_BITS-1:0]           batch_entry;
+  logic                            batch_keep;
+  logic                            mark_valid;
+  logic [5:0]                      mark_bank;
+  logic [5:0]                      mark_hash;
+  logic                            mark_keep;
 
   // mode and time
   logic                            drain;
+  logic                            drain_ended;
   logic [15:0]                     now;
   logic [15:0]                     starve_stamp;
   logic [15:0]                     drain_stamp;
@@ -293,6 +302,7 @@ module command_path
     .arrival_dependency_valid (arrival_dependency_valid),
     .arrival_dependency      (arrival_dependency),
     .match_last              (write_match_last),
+    .arrival_entry           (write_arrival_entry),
     .write_lines_complete    (write_lines_complete),
     .command_valid           (write_command_valid),
     .command_activate        (write_command_activate),
@@ -310,6 +320,14 @@ module command_path
     .starve_stamp            (starve_stamp),
     .starve_valid            (starve_valid),
     .starve_owner            (starve_write),
+    .batch_valid             (batch_valid),
+    .batch_entry             (batch_entry),
+    .batch_keep              (batch_keep),
+    .mark_valid              (mark_valid),
+    .mark_bank               (mark_bank),
+    .mark_hash               (mark_hash),
+    .mark_keep               (mark_keep),
+    .drain_ended             (drain_ended),
     .select                  (write_select),
     .offer                   (write_offer),
     .offer_column            (write_offer_column),
@@ -359,7 +377,10 @@ module command_path
     .rank_refresh_ready    (rank_refresh_ready)
   );
 
-  row_predictor u_row_predictor (
+  // lookups only for writes taken into the write queue
+  row_predictor #(
+    .ENTRY_BITS (ENTRY_BITS)
+  ) u_row_predictor (
     .clock               (clock),
     .mclk_reset          (mclk_reset),
     .scan_enable         (scan_enable),
@@ -372,10 +393,21 @@ module command_path
     .command_write       (command_write),
     .command_bank        (command_bank),
     .command_row         (command_row),
+    .lookup_request      (arrival_valid & arrival_write),
+    .lookup_bank         (arrival_bank),
+    .lookup_row          (arrival_line.row),
+    .lookup_entry        (write_arrival_entry),
     .prediction_valid    (prediction_valid),
     .prediction_bank     (prediction_bank),
     .prediction_keep     (prediction_keep),
-    .keep_open           (keep_open)
+    .keep_open           (keep_open),
+    .batch_valid         (batch_valid),
+    .batch_entry         (batch_entry),
+    .batch_keep          (batch_keep),
+    .mark_valid          (mark_valid),
+    .mark_bank           (mark_bank),
+    .mark_hash           (mark_hash),
+    .mark_keep           (mark_keep)
   );
 
   scheduler u_scheduler (
@@ -457,6 +489,7 @@ module command_path
     .prediction_bank       (prediction_bank),
     .prediction_keep       (prediction_keep),
     .drain                 (drain),
+    .drain_ended           (drain_ended),
     .now                   (now),
     .starve_stamp          (starve_stamp),
     .drain_stamp           (drain_stamp)

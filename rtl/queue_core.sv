@@ -7,7 +7,8 @@ module queue_core
   parameter int PAYLOAD_BITS = 10,
   parameter int ENTRY_BITS = $clog2(DEPTH),
   parameter int DEPENDENCY_BITS = ENTRY_BITS + 1,
-  parameter bit MARK_LINE = 1'b0
+  parameter bit MARK_LINE = 1'b0,
+  parameter bit BATCH_FIRST = 1'b0
 ) (
   input  logic                        clock,
   input  logic                        mclk_reset,
@@ -51,6 +52,10 @@ module queue_core
   input  logic [DEPTH-1:0]            protect_mask,
   input  logic                        starve_valid,
   input  logic                        starve_owner,
+  // unread without BATCH_FIRST
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [DEPTH-1:0]            batch_next,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // pick
   input  logic                        select,
@@ -70,6 +75,7 @@ module queue_core
   // entry state
   output logic [DEPTH-1:0]            entry_valid,
   output logic [5:0]                  entry_bank [DEPTH],
+  output logic [ROW_BITS-1:0]         entry_row [DEPTH],
   output logic [PAYLOAD_BITS-1:0]     entry_payload [DEPTH],
   output logic [15:0]                 entry_time [DEPTH],
   output logic [DEPTH-1:0]            dependent_on_read,
@@ -136,10 +142,13 @@ module queue_core
   logic [15:0]              starved_time;
   logic [DEPTH-1:0]         protected_delayed;
   logic [DEPTH-1:0]         owned_entry;
+  logic [DEPTH-1:0]         batch;
+  logic [DEPTH-1:0]         plain;
 
   // per-entry compares
   for (genvar i = 0; i < DEPTH; i++) begin : g_compare
     assign entry_bank[i] = {line[i].rank, line[i].bank_group, line[i].bank};
+    assign entry_row[i] = line[i].row;
     assign same_bank[i] = pick_bank[i] == command_bank;
     assign same_rank[i] = pick_bank[i][5] == command_bank[5];
     assign live_bank[i] = command_valid & (same_bank[i] | (command_rank_wide & same_rank[i]));
@@ -225,12 +234,35 @@ module queue_core
   assign select_candidate[1] = valid & starved;
   assign select_blocker[1] = valid & starved;
 
+  // batch class: marked by the queue, or a later request to the line has arrived
+  if (BATCH_FIRST) begin : g_batch
+    logic [DEPTH-1:0] batch_class;
+
+    assign batch_class = ~write_entry & (batch_next | ~last | ({DEPTH{arrival_valid}} & line_match));
+
+    always_ff @(posedge clock) begin
+      if (queue_reset) begin
+        batch <= '0;
+        plain <= '1;
+      end else begin
+        batch <= batch_class;
+        plain <= ~batch_class;
+      end
+    end
+  end else begin : g_no_batch
+    assign batch = '0;
+    assign plain = '1;
+  end
+
   age_matrix #(
     .DEPTH   (DEPTH),
-    .SELECTS (2)
+    .SELECTS (2),
+    .CLASSED (BATCH_FIRST)
   ) u_age_matrix (
     .clock       (clock),
     .write_entry (write_entry),
+    .entry_class (batch),
+    .entry_plain (plain),
     .candidate   (select_candidate),
     .blocker     (select_blocker),
     .oldest      (select_oldest)

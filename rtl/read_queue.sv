@@ -79,9 +79,10 @@ module read_queue
   logic [DEPTH-1:0]    write_entry;
   logic [DEPTH-1:0]    entry_valid;
   logic [5:0]          entry_bank [DEPTH];
-  // read entries leave by the picked tag, so the tag array is not read here
+  // read entries leave by the picked tag and have no batch, so tags and rows are not read here
   /* verilator lint_off UNUSEDSIGNAL */
   logic [TAG_BITS-1:0] entry_tag [DEPTH];
+  logic [ROW_BITS-1:0] entry_row [DEPTH];
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0]         entry_time [DEPTH];
   logic [DEPTH-1:0]    dependent_on_read;
@@ -134,6 +135,7 @@ module read_queue
     .protect_mask            ({DEPTH{read_buffer_ready}}),
     .starve_valid            (starve_valid),
     .starve_owner            (starve_owner),
+    .batch_next              ('0),
     .select                  (select),
     .offer                   (offer),
     .offer_column            (offer_column),
@@ -147,6 +149,7 @@ module read_queue
     .picked_waited_on        (picked_promoted),
     .entry_valid             (entry_valid),
     .entry_bank              (entry_bank),
+    .entry_row               (entry_row),
     .entry_payload           (entry_tag),
     .entry_time              (entry_time),
     .dependent_on_read       (dependent_on_read),

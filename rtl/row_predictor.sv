@@ -1,6 +1,8 @@
 module row_predictor
   import hooghly_pkg::ROW_BITS;
-(
+#(
+  parameter int ENTRY_BITS = 5
+) (
   input  logic                 clock,
   input  logic                 mclk_reset,
   input  logic                 scan_enable,
@@ -16,11 +18,26 @@ module row_predictor
   input  logic [5:0]           command_bank,
   input  logic [ROW_BITS-1:0]  command_row,
 
+  // write taken into the write queue
+  input  logic                 lookup_request,
+  input  logic [5:0]           lookup_bank,
+  input  logic [ROW_BITS-1:0]  lookup_row,
+  input  logic [ENTRY_BITS-1:0] lookup_entry,
+
   // lookup result after a column command
   output logic                 prediction_valid,
   output logic [5:0]           prediction_bank,
   output logic                 prediction_keep,
-  output logic [63:0]          keep_open
+  output logic [63:0]          keep_open,
+
+  // batch marks: the written entry's own lookup, and every counter read after a command
+  output logic                 batch_valid,
+  output logic [ENTRY_BITS-1:0] batch_entry,
+  output logic                 batch_keep,
+  output logic                 mark_valid,
+  output logic [5:0]           mark_bank,
+  output logic [5:0]           mark_hash,
+  output logic                 mark_keep
 );
 
   // per-bank row state
@@ -80,6 +97,26 @@ module row_predictor
 
   logic           bank_column;
   logic           bank_precharge;
+
+  // lookup pipeline
+  logic [5:0]     arrival_hash;
+  logic           lookup_valid;
+  logic [1:0]     lookup_sram;
+  logic [7:0]     lookup_address;
+  logic [1:0]     lookup_byte;
+  logic [ENTRY_BITS-1:0] lookup_held;
+  logic           lookup_stale;
+  logic           lookup_go;
+  logic           probe_valid;
+  logic [1:0]     probe_sram;
+  logic [1:0]     probe_byte;
+  logic [ENTRY_BITS-1:0] probe_entry;
+  logic           found_valid;
+  logic [1:0]     found_sram;
+  logic [1:0]     found_byte;
+  logic [ENTRY_BITS-1:0] found_entry;
+  logic [31:0]    found_word;
+  logic [7:0]     found_count;
 
   assign command_hash = command_row[5:0] ^ command_row[11:6] ^ {2'b00, command_row[15:12]};
   assign bank_hash = row_hash[command_bank];
@@ -174,6 +211,35 @@ module row_predictor
   // the write of an earlier event owns the port, so an event meeting it is dropped
   assign event_go = event_valid & (clearing | ~(write_valid & (write_sram == event_sram)));
 
+  // lookup of a written entry's counter, loaded at the queue write
+  // it has the port last, after the clear, the event read and the update write
+  assign arrival_hash = lookup_row[5:0] ^ lookup_row[11:6] ^ {2'b00, lookup_row[15:12]};
+
+  always_ff @(posedge clock) begin
+    if (mclk_reset) begin
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= lookup_request;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    lookup_sram <= lookup_bank[4:3];
+    lookup_address <= {lookup_bank[5], lookup_bank[2], lookup_bank[1:0], arrival_hash[5:2]};
+    lookup_byte <= arrival_hash[1:0];
+    lookup_held <= lookup_entry;
+  end
+
+  // an update of the same counter still in the read or modify stage would be missed, so the
+  // lookup is dropped and the mark result of that update sets the entry instead
+  assign lookup_stale = (read_valid & (read_sram == lookup_sram) & (read_address == lookup_address)
+                         & (read_byte == lookup_byte))
+                      | (word_valid & (word_sram == lookup_sram) & (word_address == lookup_address)
+                         & (word_byte == lookup_byte));
+  assign lookup_go = lookup_valid & ~clearing & ~lookup_stale
+                   & ~(event_go & (event_sram == lookup_sram))
+                   & ~(write_valid & (write_sram == lookup_sram));
+
   always_ff @(posedge clock) begin
     if (mclk_reset) begin
       read_valid <= 1'b0;
@@ -200,6 +266,25 @@ module row_predictor
       word_increment <= read_increment;
       word_decrement <= read_decrement;
     end
+  end
+
+  always_ff @(posedge clock) begin
+    if (mclk_reset) begin
+      probe_valid <= 1'b0;
+      found_valid <= 1'b0;
+    end else begin
+      probe_valid <= lookup_go;
+      found_valid <= probe_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    probe_sram <= lookup_sram;
+    probe_byte <= lookup_byte;
+    probe_entry <= lookup_held;
+    found_sram <= probe_sram;
+    found_byte <= probe_byte;
+    found_entry <= probe_entry;
   end
 
   always_ff @(posedge clock) begin
@@ -259,6 +344,44 @@ module row_predictor
     prediction_bank <= word_bank;
   end
 
+  // every counter read after a command, for the marks of the queued writes
+  always_ff @(posedge clock) begin
+    if (mclk_reset) begin
+      mark_valid <= 1'b0;
+      mark_keep <= 1'b0;
+    end else begin
+      mark_valid <= word_valid;
+      mark_keep <= word_valid & (updated_count >= keep_open_threshold);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    mark_bank <= word_bank;
+    mark_hash <= {word_address[3:0], word_byte};
+  end
+
+  // lookup result
+  // an entry is picked no earlier than two edges after its write (three for a write, whose
+  // data flag loads a cycle late), so it cannot be written again before the edge that loads
+  // this result; only this stage compares the entry being written, and a later write clears
+  // the mark in the queue itself
+  assign found_word = word_read[found_sram];
+  assign found_count = found_word[8*found_byte +: 8];
+
+  always_ff @(posedge clock) begin
+    if (mclk_reset) begin
+      batch_valid <= 1'b0;
+      batch_keep <= 1'b0;
+    end else begin
+      batch_valid <= found_valid & ~(lookup_request & (lookup_entry == found_entry));
+      batch_keep <= found_valid & (found_count >= keep_open_threshold);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    batch_entry <= found_entry;
+  end
+
   // macros, one per pair of bank groups
   for (genvar s = 0; s < 4; s++) begin : g_sram
     logic        read_request;
@@ -267,12 +390,16 @@ module row_predictor
     logic        write_enable;
     logic [7:0]  address;
     logic [31:0] write_data;
+    logic        lookup_read;
 
     assign read_request = event_go & ~clearing & (event_sram == 2'(s));
     assign write_request = write_valid & ~clearing & (write_sram == 2'(s));
-    assign chip_enable = clearing | read_request | write_request;
+    assign lookup_read = lookup_go & (lookup_sram == 2'(s));
+    assign chip_enable = clearing | read_request | write_request | lookup_read;
     assign write_enable = clearing | write_request;
-    assign address = clearing ? clear_count[7:0] : (write_request ? write_address : event_address);
+    assign address = clearing ? clear_count[7:0]
+                   : (write_request ? write_address
+                   : ((event_valid & (event_sram == 2'(s))) ? event_address : lookup_address));
     assign write_data = write_request ? write_word : 32'd0;
 
     sram_256x32 u_sram (

@@ -102,6 +102,7 @@ module scheduler
 
   // mode and time
   output logic                    drain,
+  output logic                    drain_ended,
   output logic [15:0]             now,
   output logic [15:0]             starve_stamp,
   output logic [15:0]             drain_stamp
@@ -277,6 +278,15 @@ module scheduler
       if ((command_valid & command_read) | ~read_pending) begin
         drain_hold <= 1'b0;
       end
+    end
+  end
+
+  // every end of a drain, a restart without a gap included, for the passed-over writes
+  always_ff @(posedge clock) begin
+    if (queue_reset) begin
+      drain_ended <= 1'b0;
+    end else begin
+      drain_ended <= drain & drain_end;
     end
   end
 

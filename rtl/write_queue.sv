@@ -27,6 +27,7 @@ module write_queue
   input  logic                            arrival_dependency_valid,
   input  logic [ENTRY_BITS:0]             arrival_dependency,
   output logic [DEPTH-1:0]                match_last,
+  output logic [ENTRY_BITS-1:0]           arrival_entry,
 
   // write data complete in the write buffer
   input  logic [WRITE_SEQUENCE_BITS-1:0]  write_lines_complete,
@@ -50,6 +51,16 @@ module write_queue
   input  logic [15:0]                     starve_stamp,
   input  logic                            starve_valid,
   input  logic                            starve_owner,
+
+  // batch marks from the row predictor and the drain
+  input  logic                            batch_valid,
+  input  logic [ENTRY_BITS-1:0]           batch_entry,
+  input  logic                            batch_keep,
+  input  logic                            mark_valid,
+  input  logic [5:0]                      mark_bank,
+  input  logic [5:0]                      mark_hash,
+  input  logic                            mark_keep,
+  input  logic                            drain_ended,
 
   // pick
   input  logic                            select,
@@ -86,11 +97,14 @@ module write_queue
   logic [WRITE_SEQUENCE_BITS-1:0]     complete;
   logic [DEPTH-1:0]                   waiting_reads;
   logic [DEPTH-1:0]                   protected_eligible;
-
-
-  // write entries have no age rule of their own, so bank and arrival time stay unread here
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [5:0]                         entry_bank [DEPTH];
+  logic [ROW_BITS-1:0]                entry_row [DEPTH];
+  logic [DEPTH-1:0]                   batch_mark;
+  logic [DEPTH-1:0]                   passed;
+  logic [DEPTH-1:0]                   batch_next;
+
+  // write entries have no age rule of their own, so arrival time stays unread here
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0]                        entry_time [DEPTH];
   logic [WRITE_SEQUENCE_BITS-1:0]     picked_sequence;
   logic                               picked_waited_on;
@@ -98,7 +112,8 @@ module write_queue
 
   queue_core #(
     .DEPTH        (DEPTH),
-    .PAYLOAD_BITS (PAYLOAD_BITS)
+    .PAYLOAD_BITS (PAYLOAD_BITS),
+    .BATCH_FIRST  (1'b1)
   ) u_core (
     .clock                   (clock),
     .mclk_reset              (mclk_reset),
@@ -136,6 +151,7 @@ module write_queue
     .protect_mask            (data_ready),
     .starve_valid            (starve_valid),
     .starve_owner            (starve_owner),
+    .batch_next              (batch_next),
     .select                  (select),
     .offer                   (offer),
     .offer_column            (offer_column),
@@ -149,6 +165,7 @@ module write_queue
     .picked_waited_on        (picked_waited_on),
     .entry_valid             (entry_valid),
     .entry_bank              (entry_bank),
+    .entry_row               (entry_row),
     .entry_payload           (entry_payload),
     .entry_time              (entry_time),
     .dependent_on_read       (dependent_on_read),
@@ -186,6 +203,48 @@ module write_queue
         data_ready[i] <= 1'b1;
       end
     end
+  end
+
+  // entry taken by the arrival, for its lookup
+  always_comb begin
+    arrival_entry = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      arrival_entry = arrival_entry | (ENTRY_BITS'(i) & {ENTRY_BITS{write_entry[i]}});
+    end
+  end
+
+  // batch marks
+  // a counter read after a command reaches every queued write to its bank and row hash, and
+  // wins over the entry's own lookup in the same cycle; the predictor cancels a lookup whose
+  // entry is written again, so a result never lands on a reused entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_batch
+    logic [5:0] row_hash;
+    logic       mark_here;
+    logic       lookup_here;
+
+    assign row_hash = entry_row[i][5:0] ^ entry_row[i][11:6] ^ {2'b00, entry_row[i][15:12]};
+    assign mark_here = mark_valid & (entry_bank[i] == mark_bank) & (row_hash == mark_hash);
+    assign lookup_here = batch_valid & (batch_entry == ENTRY_BITS'(i));
+
+    always_ff @(posedge clock) begin
+      if (queue_reset | write_entry[i]) begin
+        batch_mark[i] <= 1'b0;
+        passed[i] <= 1'b0;
+      end else begin
+        if (mark_here) begin
+          batch_mark[i] <= mark_keep;
+        end else if (lookup_here) begin
+          batch_mark[i] <= batch_keep;
+        end
+        if (drain_ended) begin
+          passed[i] <= 1'b1;
+        end
+      end
+    end
+
+    // next batch class without the line flag, which the core adds
+    assign batch_next[i] = (mark_here ? mark_keep : (lookup_here ? batch_keep : batch_mark[i]))
+                         | passed[i] | drain_ended;
   end
 
   // outside a drain only the starved entry may issue
