@@ -29,6 +29,43 @@ foreach entry $left {
   utl::warn FLW 963 "routed clock net $entry has no SLVT swap left"
 }
 
+# On the RTL with batch writes (R15) the read buffer's macro clock buffers and
+# a crowded write-queue leaf arrived 62.5 ps after the earliest mclk
+# registers at SS, over the 60 ps skew limit. The drivers of the latest sinks
+# of each fast clock take SLVT, a few picoseconds at a time, until the spread
+# is within the aim.
+set clock_skew_aim 54.0
+foreach clock_name {mclk fclk} {
+  set swaps 0
+  while { 1 } {
+    set arrivals [lsort -real -index 0 [clock_sink_arrivals $clock_name]]
+    set earliest [lindex $arrivals 0 0]
+    set latest [lindex $arrivals end 0]
+    if { $latest - $earliest <= $clock_skew_aim } {
+      break
+    }
+    set round 0
+    foreach entry [lreverse $arrivals] {
+      lassign $entry arrival driver
+      if { $arrival < $latest - 2.0 } {
+        break
+      }
+      set master [[$driver getMaster] getName]
+      if { [regexp {^((?:BUFx[0-9]+f?|ICGx[0-9]+(?:DC)?)_ASAP7_75t_)(L|R)$} $master -> size flavor] } {
+        $driver swapMaster [[ord::get_db] findMaster "${size}SL"]
+        utl::info FLW 967 "[$driver getName] $master to SLVT, sinks of $clock_name at [format %.1f $arrival] ps"
+        incr round
+      }
+    }
+    if { $round == 0 } {
+      utl::warn FLW 968 "$clock_name: no SLVT swap left for its latest sinks"
+      break
+    }
+    incr swaps $round
+  }
+  utl::info FLW 969 "$clock_name sinks from [format %.1f $earliest] to [format %.1f $latest] ps, $swaps drivers to SLVT"
+}
+
 # Setup misses on the routed wires, mostly port paths that hold repair padded
 # for clock arrivals that later moved, take threshold swaps alone, which keep
 # every footprint and wire. The constraints are read again in every mode, so

@@ -196,3 +196,44 @@ proc strengthen_clock_drivers { aim split_limit } {
   }
   return [list [dict size $slow_drivers] $changed]
 }
+
+# register and macro clock pins of a clock, each with its arrival and the
+# instance that drives its net
+proc clock_sink_arrivals { clock_name } {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    set driver NULL
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+        continue
+      }
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if { $pin == "" } {
+        continue
+      }
+      set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+      if { ![get_property $pin is_register_clock] && !([get_property $cell is_memory] && [get_property $pin is_clock]) } {
+        continue
+      }
+      set names {}
+      foreach clock [get_property $pin clocks] {
+        lappend names [get_name $clock]
+      }
+      if { $names == [list $clock_name] } {
+        lappend sinks $pin
+      }
+    }
+    foreach pin $sinks {
+      lappend found [list [get_property $pin arrival_max_rise] $driver]
+    }
+  }
+  return $found
+}
