@@ -13,14 +13,15 @@ R10's buffering changes the clock insertion and the boundary timing (section
 Changes in R9 and R10). Its chains follow its own placement.
 
 The hand-off LEF and Liberty files in the repository are those of layout
-R14, which holds the clock gates and the mends of Hooghly-MCS design review,
-rows D-1 to D-7 (Hooghly-MCS runs, record R14). Its LEF equals release
-1.2's: the outline and pins are unchanged. Its Liberty views carry R14's
-boundary timing, and release 1.2's views stand at its commit ed7986b. The
-tables and figures below are still release 1.2's (R10) and were not rebuilt
-for R14; R14 draws 68.39 mW on the workload against R10's 79.06 mW, and
-its clock insertion and skew are given in the README and record R14. The
-load step when the gates open at the start of a burst is not yet described.
+R15, which holds the clock gates, the mends of Hooghly-MCS design review,
+rows D-1 to D-7 and D-10, and the batch writes of D-8 (Hooghly-MCS runs,
+record R15). Its LEF equals release 1.2's: the outline and pins are
+unchanged. Its Liberty views carry R15's boundary timing, and release 1.2's
+views stand at its commit ed7986b. The tables and figures below are still
+release 1.2's (R10) and were not rebuilt for R14 or R15; R15 draws 68.70 mW
+on the workload against R10's 79.06 mW, and its clock insertion and skew are
+given in the README and record R15. The load step when the gates open at
+the start of a burst is not yet described.
 
 
 Pins

@@ -1231,11 +1231,12 @@ all. At 2 to 5 HB cells each they take 4,700 to 11,800 cells, and flop hold and
 the tree about 3,900 more.
 
 With the clock gating of release 1.3 the hold multiplexers of 8,662 flops
-go: synthesis gives 57,598 cells in place of 73,222 on the RTL of main, and
-its layout R14 places 75,589 standard cells (record R14) against release
-1.2's 87,439. Nothing is added to restore the planned count. The core stays
-the frozen outline, so the cells after the scan swap and the macros fill
-58.2% of it at the floorplan.
+go, and the batch writes then add about 1,700 cells: synthesis gives 60,250
+cells in place of 73,222 on the ungated RTL, and layout R15 places 77,385
+standard cells (record R15) against release 1.2's 87,439. Nothing is added
+to restore the planned count. The core stays the frozen outline, so the
+cells after the scan swap and the macros fill 59.1% of it at the
+floorplan.
 
 The plan's logic estimate at ``QUEUE_DEPTH`` = 40, before ASAP7 buffering, is
 about 61,000 cells.

@@ -302,6 +302,26 @@ final DEF, byte for byte.
      - not read
      - sign-off drc passed; router DRC 0
      - 75,589 placed cells; 68.39 mW; VSS drop 1.73%
+   * - B1 the RTL with batch writes and refresh kept through an mclk reset,
+       on R14's flow (record R15)
+     - GDS; sign-off slack and electrical; own clock-tree check
+     - +14.0 (sign-off)
+     - 0
+     - +5.8
+     - not read
+     - router DRC 0
+     - 77,385 placed cells; mclk skew 62.5 ps, shift insertion 382.0 ps
+   * - R15 the latest clock drivers to SLVT on the routed database; whole
+       sign-off run with --record (record R15)
+     - whole sign-off, SIGNOFF FAIL (mutants, 24 of
+       30), 29 checks passed; own checks passed but equivalence-final
+       (INCONCLUSIVE)
+     - +14.0 (sign-off)
+     - 0
+     - +5.8
+     - not read
+     - sign-off drc passed; router DRC 0
+     - 77,385 placed cells; 68.70 mW; mclk skew 54.4 ps
 
 Records: `first synthesis and queue depth <01-synthesis-and-depth.rst>`_,
 `placed timing <02-placed-timing.rst>`_, `first route and sign-off
@@ -312,5 +332,6 @@ recovery <08-cell-recovery.rst>`_, `second attempt at the cell and power targets
 <09-cell-recovery-2.rst>`_, `release 1.2 <10-release-1.2.rst>`_, `activity and break-even of the
 load-enabled registers <11-gating-activity.rst>`_, `clock-gated layout
 <12-gated-layout.rst>`_, `defects found through the ports and their layout
-<13-defect-mends.rst>`_. ``signoff.csv`` is written by the sign-off command's
-``--record`` option in run R14.
+<13-defect-mends.rst>`_, `batch writes and refresh through an mclk reset
+<14-batch-writes.rst>`_. ``signoff.csv`` is written by the sign-off command's
+``--record`` option in run R15.
