@@ -765,8 +765,10 @@ specification, section Model checking.
        result setting the mark instead (Hooghly-MCS specification, section
        Page policy and row predictor).
      - The drain run's step in which reads raise a waiting write's counter,
-       which fails on a copy of the RTL without those marks. A mark cleared
-       by a falling counter is not tested
+       which fails on a copy of the RTL without those marks, its class-order
+       rounds, which mark a write in every entry so, and its rounds of
+       lookups beside an update. A mark cleared by a falling counter is not
+       tested
    * - P-8
      - A lookup result could land on a write entry that was freed and
        written again while the lookup was in flight.
@@ -784,6 +786,7 @@ specification, section Model checking.
        the edge at which marks load. The drain's start and end rules stay as
        they are, for read latency and the liveness of DR-7; the predictor
        chooses which queued writes a drain takes and in what order.
-     - The drain run's three batch-write steps, each directed so that no
-       lookup is dropped; the counters are not modelled from the DFI in
-       general
+     - The drain run's batch-write steps, directed so that the outcome does
+       not hang on a dropped lookup, and its full-queue rounds, which check
+       the whole order of a drain over all 24 entries; the counters are not
+       modelled from the DFI in general

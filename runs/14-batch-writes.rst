@@ -145,12 +145,32 @@ modules follows the RTL, and on this RTL it caught 24 of 30. Survivors 4, 6
 and 8 lie in the batch-write logic: the compare that drops a lookup while
 an update of the same counter is in flight, one entry's mark from a counter
 read after a command, and one pair (entries 12 and 22) of the write queue's
-class order, which the bench's steps do not reach with the entries and
-cycles that they use. Survivors 7,
-11 and 18 (the odd write-buffer read enable, one write-buffer read clock,
-one bit of the slot release FIFO's read-pointer synchronizer) look
-equivalent in a zero-delay simulation. The miss stands as the pending row
-``hooghly_mcs:mutants:all``.
+class order, which the bench's steps did not reach with the entries and
+cycles that they used. Survivors 7, 11 and 18 (the odd write-buffer read
+enable, one write-buffer read clock, one bit of the slot release FIFO's
+read-pointer synchronizer) look equivalent in a zero-delay simulation.
+
+Better tests then went into the drain run (commit fa1102e). Four steps
+queue 24 writes (23) into an empty queue, so write k takes entry k, and
+check the whole order of the idle drain against class-then-age order with a
+stall bound. Two rounds mark a write in every entry through a counter read
+after a command, and two send each write 0 to 43 fclk after the read that
+updates its row's counter. On the sign-off's mutated netlist::
+
+    mutant 6: ERROR class order, round 1: ACT 6 of the drain went to write 18
+      (batch), expected write 15 (batch) in class-then-age order
+    mutant 8: ERROR class order, round 0: no ACT or WR for 175 mclk cycles in
+      a drain with 10 of 24 ready writes queued
+    mutant 4: ERROR lookup beside an update, round 1: ACT 12 of the drain
+      went to write 13 (batch), expected write 12 (batch) in class-then-age
+      order
+
+The function checks on the same RTL (run R15f, ``make function``: lock,
+design, bench, coverage and mutants) then passed: bench 12 of 12 in 26.1 s
+of simulation, coverage 100% of lines and branches, mutants 27 of 30 over
+all modules and 17 of 20 in control logic. The pending row that the miss
+had taken was removed. No whole run was made after the new tests, so no
+single run has given SIGNOFF PASS on R15.
 
 The own checks on the same layout all passed but one: clock tree (above),
 SLVT share, layout area, scan shift through all 16 chains, scan capture,
@@ -163,7 +183,11 @@ passed.
 What was not done
 -----------------
 
-The refresh run's longest-reset step uses ``T_REFI`` - 300 cycles on a rank
+The lookup steps catch mutant 4 only because one of the 44 offsets puts a
+write's lookup on the cycle after the update's SRAM read, which a change in
+the crossing or pick latency could move. The order checks assume that no
+REFab falls between an ACT and its WR, which holds for their ``T_REFI`` of
+8,000 cycles. The refresh run's longest-reset step uses ``T_REFI`` - 300 cycles on a rank
 that ``T_RFC`` no longer holds, so the bound's case of a rank held by
 ``T_RFC`` rests on the derivation. An mclk reset inside a long fclk reset is
 not run. A batch mark cleared by a falling counter is not tested, and the

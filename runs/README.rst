@@ -322,6 +322,14 @@ final DEF, byte for byte.
      - not read
      - sign-off drc passed; router DRC 0
      - 77,385 placed cells; 68.70 mW; mclk skew 54.4 ps
+   * - R15f function checks with the full-queue steps of fa1102e (record R15)
+     - lock, design, bench, coverage, mutants: passed, mutants 27 of 30
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - RTL of R15
 
 Records: `first synthesis and queue depth <01-synthesis-and-depth.rst>`_,
 `placed timing <02-placed-timing.rst>`_, `first route and sign-off
