@@ -180,6 +180,13 @@ equivalence-final`` ended INCONCLUSIVE, as on R14. The floorplan check (with
 the pending row at 59.1%), the placed and routed slack checks and router DRC
 passed.
 
+CI's script on clean clones of commits 0a3d5c7 (with the pending row for
+the mutant bar) and fa1102e (with the new tests and without the row), each
+with an empty HOME, passed (``make test``: function checks, flow, placed and
+routed slack, router DRC, floorplan check, early sign-off, scan shift; the
+mutant check open on the first and passed on the second), and each rebuilt
+R15's final DEF byte for byte.
+
 What was not done
 -----------------
 
