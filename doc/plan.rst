@@ -514,9 +514,9 @@ Refresh
 -------
 
 Each rank counts ``T_REFI`` cycles while ``dfi_init_complete`` is high and
-adds one owed refresh at the end of each interval. After an mclk reset rank
-1's first interval is ``T_REFI`` / 2, so the ranks refresh half an interval
-apart. A new ``T_REFI`` takes effect at the end of the interval in progress.
+adds one owed refresh at the end of each interval. Rank 1's first interval
+after the counts are cleared is ``T_REFI`` / 2, so the ranks refresh half an
+interval apart. A new ``T_REFI`` takes effect at the end of the interval in progress.
 While a refresh is owed the rank takes no activate, is closed with PREab once every open bank
 allows it (tRAS, tWR, tRTP), and takes REFab once all its banks are closed and
 tRP has passed. Column commands to rows already open continue meanwhile, so
