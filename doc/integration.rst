@@ -14,8 +14,9 @@ Changes in R9 and R10). Its chains follow its own placement.
 
 The hand-off LEF and Liberty files in the repository are those of layout
 R15, which holds the clock gates, the mends of Hooghly-MCS design review,
-rows D-1 to D-7 and D-10, and the batch writes of D-8 (Hooghly-MCS runs,
-record R15). Its LEF equals release 1.2's: the outline and pins are
+rows D-1 to D-7 and D-10, and the batch writes of D-8, and which gave
+SIGNOFF PASS in the whole sign-off run R16 but is not a release
+(Hooghly-MCS runs, record R15). Its LEF equals release 1.2's: the outline and pins are
 unchanged. Its Liberty views carry R15's boundary timing, and release 1.2's
 views stand at its commit ed7986b. The tables and figures below are still
 release 1.2's (R10) and were not rebuilt for R14 or R15; R15 draws 68.70 mW

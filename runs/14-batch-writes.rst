@@ -1,12 +1,12 @@
-Batch writes and refresh through an mclk reset: run R15
-=======================================================
+Batch writes and refresh through an mclk reset: runs R15 and R16
+================================================================
 
 Simulation of main (commit 4348bb1, the RTL of layout R14) through its ports
 found that an mclk reset cleared each rank's refresh interval and owed counts
 while the DRAM ran on (review row D-10), and the row predictors still did not
 choose write-drain batches (D-8). This record covers the tests written first,
 the review of the plan for both changes, the RTL, the layouts B1 and R15 and
-the whole sign-off run on R15.
+the whole sign-off runs R15 and R16 on R15.
 
 Tests first
 -----------
@@ -169,8 +169,7 @@ The function checks on the same RTL (run R15f, ``make function``: lock,
 design, bench, coverage and mutants) then passed: bench 12 of 12 in 26.1 s
 of simulation, coverage 100% of lines and branches, mutants 27 of 30 over
 all modules and 17 of 20 in control logic. The pending row that the miss
-had taken was removed. No whole run was made after the new tests, so no
-single run has given SIGNOFF PASS on R15.
+had taken was removed.
 
 The own checks on the same layout all passed but one: clock tree (above),
 SLVT share, layout area, scan shift through all 16 chains, scan capture,
@@ -186,6 +185,61 @@ with an empty HOME, passed (``make test``: function checks, flow, placed and
 routed slack, router DRC, floorplan check, early sign-off, scan shift; the
 mutant check open on the first and passed on the second), and each rebuilt
 R15's final DEF byte for byte.
+
+Run R16: whole sign-off on R15
+------------------------------
+
+R15's own whole run and R15f split the pass over two runs with the
+testbench changed between them, so the whole sign-off ran again with
+``--record`` on layout R15 at commit 10e6168, whose RTL, constraints, flow
+and layout are R15's and whose testbench is fa1102e's. ``make finish
+handoff`` first found the layout up to date and wrote the hand-off views
+equal to the committed ones. Run R16 took 51 minutes at eight threads::
+
+    PASS  bench        18 of 18 items passed, 815 s
+    PASS  slack        54 of 54 items passed, 837 s
+    PASS  ir           2 of 2 items passed, 2100 s
+    PASS  gatesim      24 of 24 items passed, 2433 s
+    PASS  mutants      2 of 2 items passed, 2668 s
+            note: survivor 7 (all): rtl/dfi_write_data.sv:77:
+              u_dfi_write_data.buffer_read_odd inverted
+    PASS  clocks       27 of 27 items passed, 3025 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS hooghly_mcs: 30 passed; not applicable: frozen, antenna,
+      levels, record
+
+Mutants caught 27 of 30 over all modules (90%, bar 85%) and 17 of 20 in
+control logic (85%, bar 70%), with the survivors of R15f (7, 11, 18; 95,
+96, 105). The bench's 12 runs took 26.4 s of simulation, coverage read 100%
+of 1,206 lines and 463 branches, and IR drop 1.20% on VDD and 1.71% on VSS.
+The 17 recorded figures equal R15's, so ``signoff.csv`` is unchanged byte
+for byte (setup +14.0 ps, hold +5.8 ps, 68.70 mW, 60,226 synthesized cells
+in the sign-off's count).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R15 (whole run)
+     - R15f (function checks)
+     - R16 (whole run)
+   * - Verdict
+     - SIGNOFF FAIL, 29 passed
+     - SIGNOFF PARTIAL
+     - SIGNOFF PASS, 30 passed
+   * - Mutants, all / control
+     - 24 of 30 / 17 of 20
+     - 27 of 30 / 17 of 20
+     - 27 of 30 / 17 of 20
+   * - Setup, hold
+     - +14.0 ps, +5.8 ps
+     - not run
+     - +14.0 ps, +5.8 ps
+
+The project's own checks were not run again: their inputs (RTL, tests,
+scripts, flow, constraints and layout) are those of R15's own checks,
+since commits 4877a41 to 10e6168 change only the testbench, the documents
+and the run records. ``make equivalence-final`` therefore stays INCONCLUSIVE.
 
 What was not done
 -----------------

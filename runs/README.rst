@@ -330,6 +330,16 @@ final DEF, byte for byte.
      - not run
      - not run
      - RTL of R15
+   * - R16 whole sign-off run with --record on layout R15 and the testbench
+       of fa1102e (record R15)
+     - whole sign-off, SIGNOFF PASS, 30 checks passed, none open; mutants
+       27 of 30
+     - +14.0 (sign-off)
+     - 0
+     - +5.8
+     - not read
+     - sign-off drc passed
+     - layout R15; figures equal to R15's
 
 Records: `first synthesis and queue depth <01-synthesis-and-depth.rst>`_,
 `placed timing <02-placed-timing.rst>`_, `first route and sign-off
@@ -342,4 +352,4 @@ load-enabled registers <11-gating-activity.rst>`_, `clock-gated layout
 <12-gated-layout.rst>`_, `defects found through the ports and their layout
 <13-defect-mends.rst>`_, `batch writes and refresh through an mclk reset
 <14-batch-writes.rst>`_. ``signoff.csv`` is written by the sign-off command's
-``--record`` option in run R15.
+``--record`` option, last in run R16.
